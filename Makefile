@@ -1,0 +1,12 @@
+THREADS ?= 8
+TRACKER_DEPTH ?= 16
+
+export THREADS TRACKER_DEPTH
+
+.PHONY: all help
+all: help
+
+help:
+	@echo "targets: bench model stack synth floorplan place cts route final signoff ci"
+
+include $(wildcard mk/*.mk)
