@@ -1,0 +1,1182 @@
+module automatic nqe_tb;
+
+  import nqe_model_pkg::*;
+  import nqe_bench_pkg::*;
+
+  logic core_clk;
+  logic cfg_clk;
+  logic core_rst_n;
+  logic cfg_rst_n;
+  logic scan_en;
+  logic test_mode;
+  logic [15:0] scan_in;
+  wire [15:0] scan_out;
+
+  logic pcie_cq_tvalid;
+  wire pcie_cq_tready;
+  logic [255:0] pcie_cq_tdata;
+  logic [7:0] pcie_cq_tkeep;
+  logic pcie_cq_tlast;
+  logic [55:0] pcie_cq_tuser;
+
+  wire pcie_cc_tvalid;
+  logic pcie_cc_tready;
+  wire [255:0] pcie_cc_tdata;
+  wire [7:0] pcie_cc_tkeep;
+  wire pcie_cc_tlast;
+  wire [49:0] pcie_cc_tuser;
+
+  wire pcie_rq_tvalid;
+  logic pcie_rq_tready;
+  wire [127:0] pcie_rq_tdata;
+
+  logic desc_valid;
+  wire desc_ready;
+  logic [255:0] desc_data;
+  logic desc_last;
+  wire [15:0] desc_full;
+  wire desc_prp_empty;
+
+  wire cqe_valid;
+  logic cqe_ready;
+  wire [127:0] cqe_data;
+  wire [3:0] cqe_queue;
+
+  logic axil_awvalid;
+  wire axil_awready;
+  logic [15:0] axil_awaddr;
+  logic axil_wvalid;
+  wire axil_wready;
+  logic [31:0] axil_wdata;
+  logic [3:0] axil_wstrb;
+  wire axil_bvalid;
+  logic axil_bready;
+  wire [1:0] axil_bresp;
+  logic axil_arvalid;
+  wire axil_arready;
+  logic [15:0] axil_araddr;
+  wire axil_rvalid;
+  logic axil_rready;
+  wire [31:0] axil_rdata;
+  wire [1:0] axil_rresp;
+
+  nqe dut (
+    .core_clk(core_clk),
+    .cfg_clk(cfg_clk),
+    .core_rst_n(core_rst_n),
+    .cfg_rst_n(cfg_rst_n),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .pcie_cq_tvalid(pcie_cq_tvalid),
+    .pcie_cq_tready(pcie_cq_tready),
+    .pcie_cq_tdata(pcie_cq_tdata),
+    .pcie_cq_tkeep(pcie_cq_tkeep),
+    .pcie_cq_tlast(pcie_cq_tlast),
+    .pcie_cq_tuser(pcie_cq_tuser),
+    .pcie_cc_tvalid(pcie_cc_tvalid),
+    .pcie_cc_tready(pcie_cc_tready),
+    .pcie_cc_tdata(pcie_cc_tdata),
+    .pcie_cc_tkeep(pcie_cc_tkeep),
+    .pcie_cc_tlast(pcie_cc_tlast),
+    .pcie_cc_tuser(pcie_cc_tuser),
+    .pcie_rq_tvalid(pcie_rq_tvalid),
+    .pcie_rq_tready(pcie_rq_tready),
+    .pcie_rq_tdata(pcie_rq_tdata),
+    .desc_valid(desc_valid),
+    .desc_ready(desc_ready),
+    .desc_data(desc_data),
+    .desc_last(desc_last),
+    .desc_full(desc_full),
+    .desc_prp_empty(desc_prp_empty),
+    .cqe_valid(cqe_valid),
+    .cqe_ready(cqe_ready),
+    .cqe_data(cqe_data),
+    .cqe_queue(cqe_queue),
+    .axil_awvalid(axil_awvalid),
+    .axil_awready(axil_awready),
+    .axil_awaddr(axil_awaddr),
+    .axil_wvalid(axil_wvalid),
+    .axil_wready(axil_wready),
+    .axil_wdata(axil_wdata),
+    .axil_wstrb(axil_wstrb),
+    .axil_bvalid(axil_bvalid),
+    .axil_bready(axil_bready),
+    .axil_bresp(axil_bresp),
+    .axil_arvalid(axil_arvalid),
+    .axil_arready(axil_arready),
+    .axil_araddr(axil_araddr),
+    .axil_rvalid(axil_rvalid),
+    .axil_rready(axil_rready),
+    .axil_rdata(axil_rdata),
+    .axil_rresp(axil_rresp)
+  );
+
+  // run settings
+  real period_ns;
+  string test;
+  int seed;
+  longint cycle;
+  longint watchdog_cycles;
+  int error_count;
+  bit running;
+  event tick;
+
+  nqe_model model;
+  random_source rng;
+  iop_model iop;
+  drive_model drive [16];
+
+  // stream policies
+  int cc_ready_percent;
+  int rq_ready_percent;
+  int cqe_ready_percent;
+  int cq_gap_percent;
+  int desc_gap_percent;
+  int axil_ready_percent;
+  bit filler_on;
+  int filler_target;
+  int filler_kind;
+  bit [15:0] filler_queues;
+  int filler_entries;
+
+  // reset history, one bit per edge, bit 0 the latest
+  bit [3:0] core_low;
+  bit [3:0] cfg_low;
+  bit core_armed;
+  bit cfg_armed;
+  longint core_reset_act_time;
+  longint core_release_time;
+  longint cfg_reset_act_time;
+  int core_resets;
+  int cfg_resets;
+
+  // what the last sample point saw
+  bit s_cfg_edge;
+  bit s_cq_fire;
+  bit s_cc_valid;
+  bit s_cc_fire;
+  bit s_rq_valid;
+  bit s_rq_fire;
+  bit s_desc_fire;
+  bit s_cqe_valid;
+  bit s_cqe_fire;
+  bit s_aw_fire;
+  bit s_w_fire;
+  bit s_b_fire;
+  bit s_ar_fire;
+  bit s_r_fire;
+  bit [255:0] s_cc_data;
+  bit [7:0] s_cc_keep;
+  bit s_cc_last;
+  bit [49:0] s_cc_user;
+  bit [127:0] s_rq_data;
+  longint rq_present_time;
+  bit [127:0] s_cqe_data;
+  bit [3:0] s_cqe_queue;
+  bit [15:0] s_desc_full;
+  bit s_desc_prp_empty;
+  bit s_bvalid;
+  bit [1:0] s_bresp;
+  bit s_rvalid;
+  bit [1:0] s_rresp;
+  bit [31:0] s_rdata;
+  bit s_cq_tready;
+  bit s_pcie_cq_tvalid;
+
+  // completer request source
+  cq_packet script_packets [$];
+  cq_packet cq_current;
+  bit cq_cut;
+  bit cq_hold;
+  int cq_drive_next;
+  cq_packet open_requests [bit [25:0]];
+  int beats_owed;
+  longint cc_beats;
+  longint cq_stall_cycles;
+
+  // completion collection
+  bit cc_in_packet;
+  bit [255:0] cc_data [$];
+  bit [7:0] cc_keep [$];
+  bit [49:0] cc_header;
+  bit cc_first_seen;
+  int latency_worst;
+  int latency_count;
+  bit latency_check;
+
+  // descriptor source
+  descriptor desc_current;
+  bit desc_hold;
+  longint desc_stall;
+  longint descriptors_taken;
+  longint descriptor_beats;
+
+  // cqe and doorbell counts
+  longint cqes_forwarded;
+  longint doorbells;
+
+  // AXI4-Lite master
+  axil_op axil_queue [$];
+  axil_op axil_write_op;
+  axil_op axil_read_op;
+  int axil_wait;
+  longint axil_core_reset_hit_write;
+  longint axil_core_reset_hit_read;
+
+  // stable-state tracking for desc_full and desc_prp_empty
+  bit [15:0] full_model_last;
+  longint full_model_change [16];
+  bit prp_model_last;
+  longint prp_model_change;
+
+  // sweep check
+  longint cq_ready_low_since;
+
+  // clocks: cfg_clk toggles on each core_clk rise, so its rising edges line up
+  initial begin
+    core_clk = 0;
+    cfg_clk = 0;
+    #1;
+    forever begin
+      #(period_ns / 2.0);
+      core_clk = 1;
+      cfg_clk = !cfg_clk;
+      #(period_ns / 2.0);
+      core_clk = 0;
+    end
+  end
+
+  // reporting
+
+  function void report_error(string message);
+    error_count++;
+    $display("BENCH FAIL: cycle %0d: %s", cycle, message);
+    if (error_count >= 10) begin
+      $display("BENCH FAIL: %0d errors, stopping", error_count);
+      $finish;
+    end
+  endfunction
+
+  function void drain_model_errors();
+    while (model.errors.size() != 0) report_error(model.errors.pop_front());
+  endfunction
+
+  // core reset state: the synchronized reset is high in the cycle after edge k when the port was low at edge k-1
+  function bit core_gated();
+    return core_low[1];
+  endfunction
+
+  function bit cfg_gated();
+    return cfg_low[1];
+  endfunction
+
+  // sample point: everything settled, the next edge will see exactly this
+
+  function void sample();
+    bit cc_payload_same;
+    s_cfg_edge = cfg_clk == 0;
+    s_cq_fire = pcie_cq_tvalid && pcie_cq_tready;
+    s_cq_tready = pcie_cq_tready;
+    s_pcie_cq_tvalid = pcie_cq_tvalid;
+
+    // outputs held low while the core reset acts
+    if (core_gated()) begin
+      if (pcie_cq_tready !== 1'b0 || desc_ready !== 1'b0 || pcie_cc_tvalid !== 1'b0 ||
+          pcie_rq_tvalid !== 1'b0 || cqe_valid !== 1'b0)
+        report_error($sformatf("core reset: cq_tready=%b desc_ready=%b cc_tvalid=%b rq_tvalid=%b cqe_valid=%b, expected all low",
+                               pcie_cq_tready, desc_ready, pcie_cc_tvalid, pcie_rq_tvalid, cqe_valid));
+      if (axil_awready !== 1'b0 || axil_wready !== 1'b0 || axil_arready !== 1'b0)
+        report_error("core reset: an AXI4-Lite ready is high");
+    end
+    if (cfg_gated()) begin
+      if (axil_awready !== 1'b0 || axil_wready !== 1'b0 || axil_arready !== 1'b0 ||
+          axil_bvalid !== 1'b0 || axil_rvalid !== 1'b0)
+        report_error("cfg reset: an AXI4-Lite ready or valid is high");
+    end
+
+    if (core_armed && !core_gated()) begin
+      // completion stream
+      if (cc_in_packet && pcie_cc_tvalid !== 1'b1)
+        report_error("pcie_cc: tvalid dropped inside a completion");
+      if (s_cc_valid && !s_cc_fire) begin
+        cc_payload_same = pcie_cc_tdata == s_cc_data && pcie_cc_tkeep == s_cc_keep && pcie_cc_tlast == s_cc_last &&
+                          pcie_cc_tuser == s_cc_user;
+        if (pcie_cc_tvalid !== 1'b1 || !cc_payload_same)
+          report_error("pcie_cc: beat changed or withdrawn before it was taken");
+      end
+      if (s_rq_valid && !s_rq_fire && (pcie_rq_tvalid !== 1'b1 || pcie_rq_tdata != s_rq_data))
+        report_error("pcie_rq: doorbell changed or withdrawn before it was taken");
+      if (s_cqe_valid && !s_cqe_fire && (cqe_valid !== 1'b1 || cqe_data != s_cqe_data || cqe_queue != s_cqe_queue))
+        report_error("cqe: completion changed or withdrawn before it was taken");
+      if ($isunknown({pcie_cc_tvalid, pcie_rq_tvalid, cqe_valid, pcie_cq_tready, desc_ready}))
+        report_error("a valid or ready output is unknown");
+      if (pcie_cc_tvalid && $isunknown({pcie_cc_tdata & {{32{pcie_cc_tkeep[7]}}, {32{pcie_cc_tkeep[6]}},
+                                                        {32{pcie_cc_tkeep[5]}}, {32{pcie_cc_tkeep[4]}},
+                                                        {32{pcie_cc_tkeep[3]}}, {32{pcie_cc_tkeep[2]}},
+                                                        {32{pcie_cc_tkeep[1]}}, {32{pcie_cc_tkeep[0]}}},
+                                        pcie_cc_tkeep, pcie_cc_tlast, pcie_cc_tuser[0]}))
+        report_error("pcie_cc: unknown bits in a valid beat");
+    end
+
+    s_cc_valid = pcie_cc_tvalid === 1'b1;
+    s_cc_fire = s_cc_valid && pcie_cc_tready;
+    s_cc_data = pcie_cc_tdata;
+    s_cc_keep = pcie_cc_tkeep;
+    s_cc_last = pcie_cc_tlast;
+    s_cc_user = pcie_cc_tuser;
+    if (pcie_rq_tvalid === 1'b1 && (!s_rq_valid || s_rq_fire)) rq_present_time = cycle;
+    s_rq_valid = pcie_rq_tvalid === 1'b1;
+    s_rq_fire = s_rq_valid && pcie_rq_tready;
+    s_rq_data = pcie_rq_tdata;
+    s_desc_fire = desc_valid && desc_ready === 1'b1;
+    s_cqe_valid = cqe_valid === 1'b1;
+    s_cqe_fire = s_cqe_valid && cqe_ready;
+    s_cqe_data = cqe_data;
+    s_cqe_queue = cqe_queue;
+    s_desc_full = desc_full;
+    s_desc_prp_empty = desc_prp_empty;
+
+    // first beat of a completion: latency
+    if (core_armed && s_cc_valid && pcie_cc_tuser[0] && !cc_in_packet && !cc_first_seen) begin
+      bit [25:0] key = {pcie_cc_tuser[39:24], pcie_cc_tuser[49:40]};
+      cc_first_seen = 1;
+      if (open_requests.exists(key) && open_requests[key].first_beat_time < 0) begin
+        cq_packet p = open_requests[key];
+        p.first_beat_time = cycle;
+        if (latency_check) begin
+          int latency = int'(cycle - p.accept_time);
+          latency_count++;
+          if (latency > latency_worst) latency_worst = latency;
+          if (latency != 7)
+            report_error($sformatf("latency: read at dword %0h length %0d gave its first beat %0d edges after it was taken, not 7",
+                                   p.address, p.length, latency));
+        end
+      end
+    end
+
+    if (s_cfg_edge) begin
+      if (core_armed && cfg_armed && !cfg_gated()) begin
+        if (s_bvalid && !s_b_fire && (axil_bvalid !== 1'b1 || axil_bresp != s_bresp))
+          report_error("axil: write response changed or withdrawn before it was taken");
+        if (s_rvalid && !s_r_fire && (axil_rvalid !== 1'b1 || axil_rresp != s_rresp || axil_rdata != s_rdata))
+          report_error("axil: read response changed or withdrawn before it was taken");
+      end
+      s_aw_fire = axil_awvalid && axil_awready === 1'b1;
+      s_w_fire = axil_wvalid && axil_wready === 1'b1;
+      s_bvalid = axil_bvalid === 1'b1;
+      s_b_fire = s_bvalid && axil_bready;
+      s_bresp = axil_bresp;
+      s_ar_fire = axil_arvalid && axil_arready === 1'b1;
+      s_rvalid = axil_rvalid === 1'b1;
+      s_r_fire = s_rvalid && axil_rready;
+      s_rresp = axil_rresp;
+      s_rdata = axil_rdata;
+    end else begin
+      s_aw_fire = 0;
+      s_w_fire = 0;
+      s_b_fire = 0;
+      s_ar_fire = 0;
+      s_r_fire = 0;
+    end
+  endfunction
+
+  // after each edge: take what transferred, then drive the next inputs
+
+  function void after_edge();
+    bit cfg_edge = cfg_clk == 1;
+    core_low = {core_low[2:0], !core_rst_n};
+    if (cfg_edge) cfg_low = {cfg_low[2:0], !cfg_rst_n};
+
+    if (cfg_edge) take_axil();
+    if (s_cq_fire) take_cq_beat();
+    if (s_desc_fire) take_desc_beat();
+    if (s_cc_fire) take_cc_beat();
+    if (s_rq_fire) take_doorbell();
+    if (s_cqe_fire) take_cqe();
+    drain_model_errors();
+
+    if (core_low[1] && !core_low[2]) core_reset_acted();
+    if (!core_low[1] && core_low[2]) core_release_time = cycle;
+    if (cfg_edge && cfg_low[1] && !cfg_low[2]) cfg_reset_acted();
+
+    if (core_armed && !core_gated()) begin
+      check_status_outputs();
+      check_descriptor_progress();
+      check_sweep();
+      for (int q = 0; q < 16; q++) drive[q].step(cycle);
+    end
+
+    drive_cq();
+    drive_desc();
+    pcie_cc_tready = rng.chance(cc_ready_percent);
+    pcie_rq_tready = rng.chance(rq_ready_percent);
+    cqe_ready = rng.chance(cqe_ready_percent);
+    if (cfg_edge) drive_axil();
+
+    if (cycle > watchdog_cycles) begin
+      report_error($sformatf("watchdog: run %s did not finish within %0d cycles", test, watchdog_cycles));
+      $display("BENCH FAIL");
+      $finish;
+    end
+  endfunction
+
+  // completer requests
+
+  function void take_cq_beat();
+    cq_packet p = cq_current;
+    if (p == null) return;
+    if (p.sent == 0) p.accept_time = cycle;
+    p.sent++;
+    if (p.sent == p.data.size()) begin
+      if (!cq_cut && core_armed && p.kind >= 0) begin
+        model.cq_request(cycle, p.header, p.data, p.keep, p.strict);
+        if (p.expects_completion) begin
+          open_requests[{p.requester_id, p.tag}] = p;
+          if (p.expected_beats > 0) beats_owed += p.expected_beats;
+        end
+      end else if (p.drive >= 0 && p.kind >= 0 && p.expects_completion) begin
+        drive[p.drive].release_tag(p.tag);
+      end
+      cq_current = null;
+      cq_cut = 0;
+    end
+  endfunction
+
+  function cq_packet pick_cq_packet();
+    if (script_packets.size() != 0) return script_packets.pop_front();
+    if (!core_armed) return null;
+    for (int n = 0; n < 16; n++) begin
+      int q = (cq_drive_next + n) % 16;
+      if (drive[q].out.size() != 0) begin
+        cq_drive_next = (q + 1) % 16;
+        return drive[q].out.pop_front();
+      end
+    end
+    if (filler_on && beats_owed < filler_target) return filler_packet();
+    return null;
+  endfunction
+
+  // reads that keep the completion stream busy
+  function cq_packet filler_packet();
+    int q;
+    int entry;
+    int length;
+    int offset;
+    int tries = 0;
+    do begin
+      q = rng.range(0, 15);
+      tries++;
+    end while (!filler_queues[q] && tries < 64);
+    if (!filler_queues[q]) return null;
+    entry = rng.range(0, filler_entries - 1);
+    case (filler_kind)
+      0: begin
+        length = 32;
+        offset = (entry / 2) * 32;
+      end
+      default: begin
+        case (rng.range(0, 5))
+          0: length = 1;
+          1: length = 4;
+          2: length = 8;
+          3: length = 16;
+          default: length = 32;
+        endcase
+        offset = length == 32 ? (entry / 2) * 32 : entry * 16 + (length == 16 ? 0 : 8 * rng.range(0, 1));
+      end
+    endcase
+    begin
+      cq_packet p = drive[q].read(q * 512 + offset, length, PURPOSE_FILLER);
+      return p;
+    end
+  endfunction
+
+  function void drive_cq();
+    bit holding = pcie_cq_tvalid && !s_cq_fire;
+    if (!holding) begin
+      if (cq_current == null) cq_current = pick_cq_packet();
+      if (cq_current == null || (cq_gap_percent > 0 && rng.chance(cq_gap_percent)) ||
+          (cq_hold && cq_current.hold_after >= 0 && cq_current.sent > cq_current.hold_after)) begin
+        pcie_cq_tvalid = 0;
+        pcie_cq_tdata = rng.word();
+        pcie_cq_tkeep = rng.next();
+        pcie_cq_tlast = rng.next();
+        pcie_cq_tuser = {rng.next(), rng.next()};
+        return;
+      end
+      begin
+        cq_packet p = cq_current;
+        pcie_cq_tvalid = 1;
+        pcie_cq_tdata = p.data[p.sent];
+        pcie_cq_tkeep = p.keep[p.sent];
+        pcie_cq_tlast = p.sent == p.data.size() - 1;
+        if (p.sent == 0 && p.kind >= 0) pcie_cq_tuser = p.header;
+        else pcie_cq_tuser = {rng.next(), rng.next(), 1'b0};
+      end
+    end
+  endfunction
+
+  // completions
+
+  function void take_cc_beat();
+    if (!core_armed) return;
+    if (!cc_in_packet) begin
+      cc_data.delete();
+      cc_keep.delete();
+      cc_header = s_cc_user;
+      if (!s_cc_user[0]) report_error("pcie_cc: first beat of a completion without the first bit");
+      cc_in_packet = 1;
+    end else if (s_cc_user[0]) begin
+      report_error("pcie_cc: first bit set on a later beat");
+    end
+    cc_data.push_back(s_cc_data);
+    cc_keep.push_back(s_cc_keep);
+    cc_beats++;
+    if (beats_owed > 0 && !cc_header[1]) beats_owed--;
+    if (s_cc_last) begin
+      int done;
+      int first_dword;
+      int dwords;
+      bit [25:0] key = {cc_header[39:24], cc_header[49:40]};
+      cq_packet p = open_requests.exists(key) ? open_requests[key] : null;
+      cc_in_packet = 0;
+      cc_first_seen = 0;
+      model.check_completion(cycle, cc_header, cc_data, cc_keep, done, first_dword, dwords);
+      if (p != null) begin
+        if (p.drive >= 0) drive[p.drive].completion(p, first_dword, dwords, cc_data, done, cycle);
+        if (done) open_requests.delete(key);
+      end
+    end
+  endfunction
+
+  // descriptors
+
+  function void take_desc_beat();
+    descriptor d = desc_current;
+    if (d == null) return;
+    if (core_armed) model.descriptor_beat(cycle, d.beats[d.sent], d.last[d.sent]);
+    descriptor_beats++;
+    if (d.sent == 0) d.first_time = cycle;
+    d.sent++;
+    desc_stall = 0;
+    if (d.sent == d.beats.size()) begin
+      d.last_time = cycle;
+      descriptors_taken++;
+      desc_current = null;
+    end
+  endfunction
+
+  function void drive_desc();
+    bit holding = desc_valid && !s_desc_fire;
+    if (holding) begin
+      desc_stall++;
+      return;
+    end
+    if (desc_current == null && core_armed && !core_gated()) desc_current = iop.next(s_desc_full, s_desc_prp_empty);
+    if (desc_current == null || (desc_current.hold_after >= 0 && desc_current.sent > desc_current.hold_after && desc_hold) ||
+        (desc_gap_percent > 0 && rng.chance(desc_gap_percent))) begin
+      desc_valid = 0;
+      desc_data = rng.word();
+      desc_last = rng.next();
+      return;
+    end
+    desc_valid = 1;
+    desc_data = desc_current.beats[desc_current.sent];
+    desc_last = desc_current.last[desc_current.sent];
+  endfunction
+
+  // a descriptor at beat 0 that the builder has room for must not wait long
+  function void check_descriptor_progress();
+    descriptor d = desc_current;
+    if (!(desc_valid && d != null) || s_desc_fire) return;
+    if (desc_stall < 200) return;
+    if (d.sent == 0) begin
+      bit [255:0] beat0 = d.beats[0];
+      int q = beat0[19:16];
+      if (model.queue_enable[q] && (model.queue_full_settled(q) || (beat0[20] && model.slots_free_settled() <= 0)))
+        return;
+      if (!pcie_cq_tready && model.queue_enable[q]) return;
+    end
+    report_error($sformatf("desc: beat %0d of a descriptor for queue %0d waited %0d cycles with room for it",
+                           d.sent, d.queue, desc_stall));
+    desc_stall = 0;
+  endfunction
+
+  // desc_full and desc_prp_empty must agree with the model once it has been steady for a while
+  function void check_status_outputs();
+    bit prp_now = model.slots_free() <= 0;
+    for (int q = 0; q < 16; q++) begin
+      bit full_now = model.queue_enable[q] && model.queue_full(q);
+      if (full_now != full_model_last[q] || model.queue_full(q) != model.queue_full_settled(q)) begin
+        full_model_last[q] = full_now;
+        full_model_change[q] = cycle;
+      end
+      if (cycle - full_model_change[q] > 40 && model.queue_enable[q] && s_desc_full[q] != full_now)
+        report_error($sformatf("desc_full[%0d] is %0d, expected %0d (tail %0d, head %0d)", q, s_desc_full[q], full_now,
+                               model.sq_tail[q], model.sq_head[q]));
+    end
+    if (prp_now != prp_model_last || (model.slots_free() <= 0) != (model.slots_free_settled() <= 0)) begin
+      prp_model_last = prp_now;
+      prp_model_change = cycle;
+    end
+    if (cycle - prp_model_change > 40 && s_desc_prp_empty != prp_now) begin
+      report_error($sformatf("desc_prp_empty is %0d, expected %0d (%0d slots free)", s_desc_prp_empty, prp_now,
+                             model.slots_free()));
+      prp_model_change = cycle;
+    end
+  endfunction
+
+  // pcie_cq_tready stays low for the 256-cycle sweep after a core reset
+  function void check_sweep();
+    if (core_release_time > 0 && cycle > core_release_time + 2 && cycle <= core_release_time + 2 + 256 &&
+        s_cq_tready)
+      report_error($sformatf("pcie_cq_tready high %0d cycles after core reset ended, before the CQ sweep of 256 cycles",
+                             cycle - core_release_time));
+  endfunction
+
+  // doorbells
+
+  function void take_doorbell();
+    bit [63:0] address = s_rq_data[63:0];
+    int value = s_rq_data[95:64];
+    if (!core_armed) return;
+    doorbells++;
+    model.doorbell(cycle, rq_present_time, s_rq_data);
+    for (int q = 0; q < 16; q++) begin
+      if (address == model.sq_doorbell[q]) drive[q].sq_doorbell(value);
+      else if (address == model.sq_doorbell[q] + model.stride) drive[q].cq_doorbell(value);
+    end
+  endfunction
+
+  function void take_cqe();
+    if (!core_armed) return;
+    cqes_forwarded++;
+    model.cqe_forward(cycle, s_cqe_queue, s_cqe_data);
+    iop.cqe(s_cqe_queue, s_cqe_data);
+  endfunction
+
+  // resets
+
+  function void core_reset_acted();
+    core_resets++;
+    core_reset_act_time = cycle;
+    core_armed = 1;
+    model.core_reset(cycle);
+    if (cq_current != null && cq_current.sent > 0) cq_cut = 1;
+    open_requests.delete();
+    beats_owed = 0;
+    cc_in_packet = 0;
+    cc_first_seen = 0;
+    for (int q = 0; q < 16; q++) begin
+      drive[q].enabled = 0;
+      drive[q].out.delete();
+      drive[q].fetched.delete();
+      drive[q].forget_requests();
+      iop.reset_queue(q);
+      iop.allowed[q] = 0;
+    end
+    iop.automatic_mode = 0;
+    filler_on = 0;
+    if (desc_current != null && desc_current.sent > 0) desc_current = null;
+    if (axil_write_op != null && axil_write_op.address_done && axil_write_op.data_done && axil_core_reset_hit_write < 0)
+      axil_core_reset_hit_write = cycle;
+    if (axil_read_op != null && axil_read_op.address_done && axil_core_reset_hit_read < 0)
+      axil_core_reset_hit_read = cycle;
+  endfunction
+
+  function void cfg_reset_acted();
+    cfg_resets++;
+    cfg_reset_act_time = cycle;
+    cfg_armed = 1;
+    if (axil_write_op != null) begin
+      axil_write_op.status = AXIL_ABANDONED;
+      axil_write_op = null;
+    end
+    if (axil_read_op != null) begin
+      axil_read_op.status = AXIL_ABANDONED;
+      axil_read_op = null;
+    end
+  endfunction
+
+  // AXI4-Lite master, acting at cfg_clk edges
+
+  function void take_axil();
+    if (axil_write_op != null) begin
+      axil_op op = axil_write_op;
+      if (s_aw_fire) op.address_done = 1;
+      if (s_w_fire) op.data_done = 1;
+      if ((s_aw_fire || s_w_fire) && op.address_done && op.data_done) op.accept_time = cycle;
+      if (s_b_fire) begin
+        if (!(op.address_done && op.data_done))
+          report_error("axil: write response before address and data were taken");
+        op.response = s_bresp;
+        op.response_time = cycle;
+        finish_write(op);
+        axil_write_op = null;
+      end
+    end else if (s_b_fire && core_armed && cfg_armed) begin
+      report_error("axil: write response with no write open");
+    end
+    if (axil_read_op != null) begin
+      axil_op op = axil_read_op;
+      if (s_ar_fire) begin
+        op.address_done = 1;
+        op.accept_time = cycle;
+      end
+      if (s_r_fire) begin
+        if (!op.address_done) report_error("axil: read response before the address was taken");
+        op.response = s_rresp;
+        op.read_data = s_rdata;
+        op.response_time = cycle;
+        finish_read(op);
+        axil_read_op = null;
+      end
+    end else if (s_r_fire && core_armed && cfg_armed) begin
+      report_error("axil: read response with no read open");
+    end
+  endfunction
+
+  function void finish_write(axil_op op);
+    bit [1:0] expected = model.write_response(op.address);
+    op.status = AXIL_DONE;
+    if (axil_core_reset_hit_write >= 0) begin
+      if (op.response != 2'b10 && op.response_time > axil_core_reset_hit_write + 6)
+        report_error($sformatf("axil: write to %03h cut by core reset at cycle %0d answered %0d at cycle %0d, expected SLVERR",
+                               op.address, axil_core_reset_hit_write, op.response, op.response_time));
+      if (op.response != 2'b10 && op.response != expected)
+        report_error($sformatf("axil: write to %03h answered %0d", op.address, op.response));
+      axil_core_reset_hit_write = -1;
+      return;
+    end
+    if (op.response != expected) begin
+      report_error($sformatf("axil: write to %03h answered %0d, expected %0d", op.address, op.response, expected));
+      return;
+    end
+    if (expected == 2'b00) model.register_write(cycle, op.address, op.data, op.strobe);
+  endfunction
+
+  function bit register_static(int address);
+    bit read_only;
+    if (!model.register_mapped(address, read_only)) return 1;
+    case (address)
+      'h000, 'h008, 'h00C, 'h010, 'h014: return 1;
+      default: ;
+    endcase
+    return address >= 'h100 && address < 'h200 && !address[3];
+  endfunction
+
+  function void finish_read(axil_op op);
+    bit read_only;
+    bit mapped = model.register_mapped(op.address, read_only);
+    bit [1:0] expected = mapped ? 2'b00 : 2'b11;
+    op.status = AXIL_DONE;
+    if (axil_core_reset_hit_read >= 0) begin
+      if (op.response != 2'b10 && op.response_time > axil_core_reset_hit_read + 6)
+        report_error($sformatf("axil: read of %03h cut by core reset at cycle %0d answered %0d, expected SLVERR",
+                               op.address, axil_core_reset_hit_read, op.response));
+      if (op.response == 2'b10 && op.read_data != 0)
+        report_error($sformatf("axil: read of %03h answered SLVERR with data %08h, expected 0", op.address, op.read_data));
+      axil_core_reset_hit_read = -1;
+      op.check = 0;
+      return;
+    end
+    if (op.response != expected) begin
+      report_error($sformatf("axil: read of %03h answered %0d, expected %0d", op.address, op.response, expected));
+      return;
+    end
+    if (!mapped && op.read_data != 0)
+      report_error($sformatf("axil: read of unmapped %03h returned %08h", op.address, op.read_data));
+    if (mapped && op.check && register_static(op.address) && op.read_data != model.register_value(op.address))
+      report_error($sformatf("axil: read of %03h returned %08h, expected %08h", op.address, op.read_data,
+                             model.register_value(op.address)));
+  endfunction
+
+  function void drive_axil();
+    if (cfg_low[0]) begin
+      axil_awvalid = 0;
+      axil_wvalid = 0;
+      axil_arvalid = 0;
+      axil_bready = 0;
+      axil_rready = 0;
+      return;
+    end
+    if (axil_write_op == null && axil_read_op == null && axil_queue.size() != 0 && cfg_armed) begin
+      axil_op op = axil_queue.pop_front();
+      op.start_time = cycle;
+      if (op.write) axil_write_op = op;
+      else axil_read_op = op;
+      axil_core_reset_hit_write = -1;
+      axil_core_reset_hit_read = -1;
+      if (axil_queue.size() != 0 && axil_queue[0].start_time == -2) begin
+        axil_op second = axil_queue.pop_front();
+        second.start_time = cycle;
+        if (second.write) axil_write_op = second;
+        else axil_read_op = second;
+      end
+    end
+    if (axil_write_op != null) begin
+      axil_op op = axil_write_op;
+      bit hold_aw = axil_awvalid && !s_aw_fire;
+      bit hold_w = axil_wvalid && !s_w_fire;
+      axil_awvalid = !op.address_done && (hold_aw || op.data_delay >= 0 || (cycle - op.start_time) >= -op.data_delay * 2);
+      axil_wvalid = !op.data_done && (hold_w || op.data_delay <= 0 || (cycle - op.start_time) >= op.data_delay * 2);
+      axil_awaddr = op.address;
+      axil_wdata = op.data;
+      axil_wstrb = op.strobe;
+    end else begin
+      axil_awvalid = 0;
+      axil_wvalid = 0;
+      axil_awaddr = rng.next();
+      axil_wdata = rng.next();
+      axil_wstrb = rng.next();
+    end
+    if (axil_read_op != null) begin
+      axil_arvalid = !axil_read_op.address_done;
+      axil_araddr = axil_read_op.address;
+    end else begin
+      axil_arvalid = 0;
+      axil_araddr = rng.next();
+    end
+    axil_bready = rng.chance(axil_ready_percent);
+    axil_rready = rng.chance(axil_ready_percent);
+  endfunction
+
+  // script helpers
+
+  task automatic wait_cycles(int n);
+    repeat (n) @(tick);
+  endtask
+
+  task automatic axil_run(axil_op op);
+    axil_queue.push_back(op);
+    while (op.status == AXIL_WAITING) @(tick);
+  endtask
+
+  task automatic axil_write(int address, bit [31:0] value, bit [3:0] strobe = 4'hF);
+    axil_op op = new(1, address, value, strobe);
+    axil_run(op);
+  endtask
+
+  task automatic axil_read(int address, output bit [31:0] value);
+    axil_op op = new(0, address, 0, 0);
+    axil_run(op);
+    value = op.read_data;
+  endtask
+
+  task automatic axil_expect(int address, bit [31:0] expected, string what);
+    bit [31:0] value;
+    axil_read(address, value);
+    if (value != expected) report_error($sformatf("%s: register %03h reads %08h, expected %08h", what, address, value, expected));
+  endtask
+
+  task automatic send_packet(cq_packet p);
+    script_packets.push_back(p);
+  endtask
+
+  task automatic wait_packet_sent(cq_packet p);
+    while (p.sent < p.data.size()) @(tick);
+  endtask
+
+  task automatic wait_packet_done(cq_packet p, int limit = 20000);
+    longint start = cycle;
+    wait_packet_sent(p);
+    while (open_requests.exists({p.requester_id, p.tag}) && cycle - start < limit) @(tick);
+  endtask
+
+  // resets from the scripts, at their stated minimum unless told otherwise
+  task automatic core_reset_pulse(int cycles = 4);
+    core_rst_n = 0;
+    wait_cycles(cycles);
+    core_rst_n = 1;
+  endtask
+
+  task automatic cfg_reset_pulse(int cfg_cycles = 4);
+    cfg_rst_n = 0;
+    wait_cycles(2 * cfg_cycles);
+    cfg_rst_n = 1;
+  endtask
+
+  task automatic both_reset_pulse();
+    core_rst_n = 0;
+    cfg_rst_n = 0;
+    wait_cycles(4);
+    core_rst_n = 1;
+    wait_cycles(4);
+    cfg_rst_n = 1;
+  endtask
+
+  task automatic wait_sweep();
+    longint start = cycle;
+    wait_cycles(4);
+    while (!s_cq_tready && cycle - start < 2000) @(tick);
+    if (!s_cq_tready) report_error("pcie_cq_tready never rose after core reset");
+  endtask
+
+  function bit [63:0] doorbell_address(int q);
+    return 64'h0000_00F0_0000_0000 + 64'(q) * 64'h1_0000 + 64'h1000;
+  endfunction
+
+  task automatic configure(bit [15:0] queues);
+    axil_write('h010, 32'h1234_0000);
+    axil_write('h014, 32'h0000_00AB);
+    axil_write('h00C, 32'h0000_0008);
+    for (int q = 0; q < 16; q++) begin
+      axil_write('h100 + 16 * q, doorbell_address(q)[31:0]);
+      axil_write('h104 + 16 * q, doorbell_address(q)[63:32]);
+    end
+    enable_queues(queues);
+  endtask
+
+  task automatic enable_queues(bit [15:0] queues);
+    bit [15:0] previous = model.queue_enable;
+    axil_write('h008, queues);
+    for (int q = 0; q < 16; q++) begin
+      if (queues[q] && (!previous[q] || !drive[q].enabled)) begin
+        drive[q].restart();
+        iop.reset_queue(q);
+      end
+      if (!queues[q] && previous[q]) begin
+        drive[q].enabled = 0;
+        drive[q].out.delete();
+        drive[q].fetched.delete();
+        iop.reset_queue(q);
+      end
+      iop.allowed[q] = queues[q];
+    end
+    wait_cycles(20);
+  endtask
+
+  // first reset of every run, from whatever state the design starts in
+  task automatic power_on(int pattern);
+    core_rst_n = 1;
+    cfg_rst_n = 1;
+    wait_cycles(3);
+    case (pattern)
+      0: both_reset_pulse();
+      1: begin
+        core_rst_n = 0;
+        wait_cycles(2);
+        cfg_rst_n = 0;
+        wait_cycles(2);
+        core_rst_n = 1;
+        wait_cycles(6);
+        cfg_rst_n = 1;
+      end
+      default: begin
+        cfg_rst_n = 0;
+        wait_cycles(8);
+        cfg_rst_n = 1;
+        wait_cycles(3);
+        core_reset_pulse();
+      end
+    endcase
+    wait_sweep();
+  endtask
+
+  task automatic start_run(int pattern, bit [15:0] queues);
+    bit [31:0] value;
+    power_on(pattern);
+    axil_expect('h000, ID_VALUE, "ID");
+    axil_read('h004, value);
+    model.tracker_depth = value[20:16];
+    if (value[20:16] < 8 || value[20:16] > 24)
+      report_error($sformatf("STATUS after reset shows %0d free tracker entries", value[20:16]));
+    if (value[1:0] != 0) report_error($sformatf("STATUS after reset reads %08h", value));
+    configure(queues);
+  endtask
+
+  // wait until every stream has drained
+  task automatic settle(int limit = 20000);
+    longint start = cycle;
+    int quiet = 0;
+    while (quiet < 60 && cycle - start < limit) begin
+      if (script_packets.size() != 0 || cq_current != null || open_requests.size() != 0 || desc_current != null ||
+          s_rq_valid || s_cqe_valid || s_cc_valid || !model.doorbells_settled() || drive_busy())
+        quiet = 0;
+      else
+        quiet++;
+      @(tick);
+    end
+    if (quiet < 60) report_error("settle: streams did not drain");
+  endtask
+
+  function bit drive_busy();
+    for (int q = 0; q < 16; q++)
+      if (drive[q].enabled && !drive[q].paused &&
+          (drive[q].out.size() != 0 || (drive[q].fetched.size() != 0 && !drive[q].hold_completions) ||
+           drive[q].fetch_inflight != 0 || drive[q].fetch_pointer != drive[q].sq_tail_seen))
+        return 1;
+    return 0;
+  endfunction
+
+  // registers that can only be judged once everything is quiet
+  task automatic check_quiet_registers(string where);
+    bit [31:0] value;
+    model.check_quiet();
+    drain_model_errors();
+    axil_read('h004, value);
+    if (value[20:16] != model.tracker_depth || value[0] != 0 || value[1] != (model.slots_free() <= 0))
+      report_error($sformatf("%s: STATUS reads %08h, expected %08h", where, value, model.status_value()));
+    for (int q = 0; q < 16; q++) begin
+      if (!model.queue_enable[q]) continue;
+      axil_read('h108 + 16 * q, value);
+      if (value != model.register_value('h108 + 16 * q))
+        report_error($sformatf("%s: SQ_STATE[%0d] reads %08h, expected %08h", where, q, value,
+                               model.register_value('h108 + 16 * q)));
+      axil_read('h10C + 16 * q, value);
+      if (value != model.register_value('h10C + 16 * q))
+        report_error($sformatf("%s: CQ_STATE[%0d] reads %08h, expected %08h", where, q, value,
+                               model.register_value('h10C + 16 * q)));
+    end
+    check_counters(where);
+  endtask
+
+  // counters are read when quiet and then cleared, so either reading of RC gives the same result
+  task automatic check_counters(string where);
+    string names [5] = '{"UR_COUNT", "WRITE_DROP_COUNT", "CQE_DROP_COUNT", "DESC_ERROR_COUNT", "STRAY_SLOT_COUNT"};
+    for (int k = 0; k < 5; k++) begin
+      bit [31:0] value;
+      int address = 'h020 + 4 * k;
+      axil_read(address, value);
+      if (value != model.register_value(address))
+        report_error($sformatf("%s: %s reads %0d, expected %0d", where, names[k], value, model.register_value(address)));
+      axil_write(address, 0);
+    end
+  endtask
+
+  task automatic finish_run();
+    wait_cycles(20);
+    $display("FIGURE cycles %0d", cycle);
+    $display("run %s: %0d cycles, %0d completion beats, %0d descriptors, %0d CQEs, %0d doorbells, %0d core resets, %0d cfg resets",
+             test, cycle, cc_beats, descriptors_taken, cqes_forwarded, doorbells, core_resets, cfg_resets);
+    if (error_count == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL: %0d errors", error_count);
+    $finish;
+  endtask
+
+  `include "nqe_tb_runs.svh"
+
+  initial begin
+    period_ns = 1.0;
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.0;
+    if (!$value$plusargs("test=%s", test)) test = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    cycle = 0;
+    error_count = 0;
+    watchdog_cycles = 60000;
+    model = new();
+    rng = new(64'(seed) * 64'h1000_0001 + 64'(test.len()));
+    iop = new(rng);
+    for (int q = 0; q < 16; q++) drive[q] = new(q, rng, model);
+    cc_ready_percent = 100;
+    rq_ready_percent = 100;
+    cqe_ready_percent = 100;
+    cq_gap_percent = 0;
+    desc_gap_percent = 0;
+    axil_ready_percent = 100;
+    filler_on = 0;
+    filler_target = 48;
+    filler_kind = 0;
+    filler_queues = 16'hFFFF;
+    filler_entries = 32;
+    core_low = 0;
+    cfg_low = 0;
+    core_armed = 0;
+    cfg_armed = 0;
+    core_reset_act_time = -1;
+    core_release_time = -1;
+    cfg_reset_act_time = -1;
+    core_resets = 0;
+    cfg_resets = 0;
+    s_cfg_edge = 0;
+    s_cq_fire = 0;
+    s_cc_valid = 0;
+    s_cc_fire = 0;
+    s_rq_valid = 0;
+    s_rq_fire = 0;
+    rq_present_time = 0;
+    s_desc_fire = 0;
+    s_cqe_valid = 0;
+    s_cqe_fire = 0;
+    s_aw_fire = 0;
+    s_w_fire = 0;
+    s_b_fire = 0;
+    s_ar_fire = 0;
+    s_r_fire = 0;
+    s_bvalid = 0;
+    s_rvalid = 0;
+    s_cq_tready = 0;
+    s_desc_full = 0;
+    s_desc_prp_empty = 0;
+    cq_current = null;
+    cq_cut = 0;
+    cq_hold = 0;
+    cq_drive_next = 0;
+    beats_owed = 0;
+    cc_beats = 0;
+    cc_in_packet = 0;
+    cc_first_seen = 0;
+    latency_worst = 0;
+    latency_count = 0;
+    latency_check = 0;
+    desc_current = null;
+    desc_hold = 0;
+    desc_stall = 0;
+    descriptors_taken = 0;
+    descriptor_beats = 0;
+    cqes_forwarded = 0;
+    doorbells = 0;
+    axil_write_op = null;
+    axil_read_op = null;
+    axil_core_reset_hit_write = -1;
+    axil_core_reset_hit_read = -1;
+    full_model_last = 0;
+    prp_model_last = 0;
+    prp_model_change = 0;
+    for (int q = 0; q < 16; q++) full_model_change[q] = 0;
+    cq_ready_low_since = 0;
+
+    core_rst_n = 1;
+    cfg_rst_n = 1;
+    scan_en = 0;
+    test_mode = 0;
+    scan_in = 0;
+    pcie_cq_tvalid = 0;
+    pcie_cq_tdata = 0;
+    pcie_cq_tkeep = 0;
+    pcie_cq_tlast = 0;
+    pcie_cq_tuser = 0;
+    pcie_cc_tready = 0;
+    pcie_rq_tready = 0;
+    desc_valid = 0;
+    desc_data = 0;
+    desc_last = 0;
+    cqe_ready = 0;
+    axil_awvalid = 0;
+    axil_awaddr = 0;
+    axil_wvalid = 0;
+    axil_wdata = 0;
+    axil_wstrb = 0;
+    axil_bready = 0;
+    axil_arvalid = 0;
+    axil_araddr = 0;
+    axil_rready = 0;
+    running = 1;
+
+    fork
+      forever begin
+        @(posedge core_clk);
+        cycle++;
+        #(period_ns * 0.1);
+        after_edge();
+        ->tick;
+        #(period_ns * 0.6);
+        sample();
+      end
+      run_test();
+    join_none
+  end
+
+endmodule

@@ -1,0 +1,838 @@
+  int script_tag = 0;
+  bit background_on = 0;
+
+  function cq_packet script_read(int address, int length, int kind = TYPE_MEM_READ);
+    cq_packet p = make_read(kind, address, length, 16'h0200, 10'(script_tag));
+    script_tag = (script_tag + 1) % 1024;
+    return p;
+  endfunction
+
+  function cq_packet script_write(int kind, int address, int length, bit [31:0] dwords [$] = '{});
+    bit [31:0] values [$] = dwords;
+    cq_packet p;
+    while (values.size() < length) values.push_back(rng.next());
+    p = make_write(kind, address, length, values, 16'h0200, 10'(script_tag));
+    script_tag = (script_tag + 1) % 1024;
+    return p;
+  endfunction
+
+  // a read from the bench, waited for when too many are open
+  task automatic issue_read(int address, int length, int open_limit = 6);
+    while (open_requests.size() + script_packets.size() >= open_limit) @(tick);
+    send_packet(script_read(address, length));
+  endtask
+
+  task automatic wait_idle_reads(int limit = 20000);
+    longint start = cycle;
+    while ((open_requests.size() != 0 || script_packets.size() != 0 || cq_current != null) && cycle - start < limit)
+      @(tick);
+    if (open_requests.size() != 0) report_error("reads still open after waiting");
+  endtask
+
+  task automatic axil_background();
+    int k = 0;
+    while (background_on) begin
+      bit [31:0] value;
+      int q = k % 16;
+      case (k % 8)
+        0: axil_read('h000, value);
+        1: begin
+          axil_read('h004, value);
+          if (value[20:16] > model.tracker_depth)
+            report_error($sformatf("STATUS shows %0d free tracker entries of %0d", value[20:16], model.tracker_depth));
+        end
+        2: axil_read('h108 + 16 * q, value);
+        3: axil_read('h10C + 16 * q, value);
+        4: axil_write('h104 + 16 * q, doorbell_address(q)[63:32]);
+        5: axil_read('h100 + 16 * q, value);
+        6: axil_write('h000, 32'hFFFF_FFFF);
+        default: axil_read('h018, value);
+      endcase
+      k++;
+    end
+  endtask
+
+  task automatic stop_background();
+    background_on = 0;
+    while (axil_queue.size() != 0 || axil_write_op != null || axil_read_op != null) @(tick);
+  endtask
+
+  task automatic wait_descriptors_out();
+    while (iop.scripted.size() != 0 || desc_current != null) @(tick);
+  endtask
+
+  // sustained throughput and the activity for power
+  task automatic run_workload();
+    longint beats_start;
+    longint descriptors_start;
+    longint window = 4000;
+    int cpl_figure;
+    int sqe_figure;
+    watchdog_cycles = 14000;
+    start_run(0, 16'hFFFF);
+    background_on = 1;
+    fork
+      axil_background();
+    join_none
+    iop.list_percent = 50;
+    iop.max_list_beats = 2;
+    iop.automatic_mode = 1;
+    for (int q = 0; q < 16; q++) begin
+      drive[q].max_fetch_entries = 4;
+      drive[q].completion_delay = 24;
+    end
+    filler_kind = 0;
+    filler_target = 40;
+    filler_on = 1;
+    wait_cycles(1000);
+
+    beats_start = cc_beats;
+    descriptors_start = descriptors_taken;
+    wait_cycles(int'(window));
+    cpl_figure = int'((cc_beats - beats_start) * 1000 / window);
+    sqe_figure = int'((descriptors_taken - descriptors_start) * 1000 / window);
+
+    iop.automatic_mode = 0;
+    filler_on = 0;
+    stop_background();
+    settle();
+    for (int q = 0; q < 16; q++)
+      if (iop.credits(q) != 31)
+        report_error($sformatf("workload: queue %0d has %0d commands that never completed", q, 31 - iop.credits(q)));
+    check_quiet_registers("workload");
+    $display("FIGURE cpl_beats_per_kcycle %0d", cpl_figure);
+    $display("FIGURE sqe_per_kcycle %0d", sqe_figure);
+    if (cpl_figure < 1000)
+      report_error($sformatf("workload: %0d completion beats per 1000 cycles, below one per cycle", cpl_figure));
+    if (sqe_figure < 250)
+      report_error($sformatf("workload: %0d SQEs per 1000 cycles, below one per four cycles", sqe_figure));
+    finish_run();
+  endtask
+
+  // first completion beat of uncontended reads
+  task automatic run_latency();
+    int lengths [$] = '{48, 64, 96, 100, 128, 200, 256, 511, 512, 1000, 1024};
+    int ur_addresses [9] = '{'h3000, 'h3123, 'h37FC, 'h3800, 'h3A01, 'h3FFF, 'h1FF8, 'h2FF0, 'h3FFE};
+    int ur_lengths [4] = '{1, 4, 16, 64};
+    watchdog_cycles = 20000;
+    start_run(1, 16'h000F);
+    for (int n = 33; n >= 1; n--) lengths.push_front(n);
+    latency_check = 1;
+    foreach (lengths[i]) begin
+      int length = lengths[i];
+      for (int variant = 0; variant < 2; variant++) begin
+        int offset = variant == 0 ? 0 : (length * 5 + 3) % 32;
+        int sq = ((length * 37) % 16) * 512 + offset;
+        int prp = 'h2000 + ((length * 13) % 128) * 32 + offset;
+        int addresses [2];
+        if (sq + length > 'h2000) sq = 'h2000 - length;
+        if (prp + length > 'h3000) prp = 'h3000 - length;
+        addresses = '{sq, prp};
+        foreach (addresses[k]) begin
+          cq_packet p = script_read(addresses[k], length);
+          send_packet(p);
+          wait_packet_done(p);
+          wait_cycles(12);
+        end
+      end
+    end
+    foreach (ur_addresses[k]) begin
+      foreach (ur_lengths[j]) begin
+        cq_packet p = script_read(ur_addresses[k], ur_lengths[j]);
+        send_packet(p);
+        wait_packet_done(p);
+        wait_cycles(12);
+      end
+    end
+    latency_check = 0;
+    $display("FIGURE read_latency_cycles %0d", latency_worst);
+    if (latency_count == 0) report_error("latency: nothing measured");
+    settle();
+    check_quiet_registers("latency");
+    finish_run();
+  endtask
+
+  // half the tracker held on a busy entry while other drives read at full rate
+  task automatic run_hazard();
+    int depth;
+    int held_count;
+    int free_entries;
+    int held_entries;
+    longint beats_start;
+    longint window = 4000;
+    int figure;
+    bit [31:0] value;
+    descriptor d;
+    cq_packet held [$];
+    int shapes [$][2];
+    watchdog_cycles = 16000;
+    start_run(2, 16'hFFFF);
+    depth = model.tracker_depth;
+    held_count = depth / 2;
+
+    // commands to read back in queues 1 to 15
+    for (int q = 1; q < 16; q++)
+      for (int n = 0; n < 8; n++) begin
+        descriptor c = make_descriptor(rng, q, rng.chance(50), rng.range(1, 4), 8'(n));
+        iop.taken(c);
+        iop.scripted.push_back(c);
+      end
+    wait_descriptors_out();
+    settle();
+
+    // beat 0 of a command for queue 0 entry 0, then nothing: the builder keeps the entry busy
+    d = make_descriptor(rng, 0, 1, 2, 8'h55);
+    d.hold_after = 0;
+    desc_hold = 1;
+    iop.taken(d);
+    iop.scripted.push_back(d);
+    while (d.sent == 0) @(tick);
+    wait_cycles(4);
+
+    shapes = '{'{0, 64}, '{0, 128}, '{0, 512}, '{0, 16}, '{2, 4}, '{15, 1}, '{0, 32}, '{8, 512},
+               '{1, 31}, '{4, 100}, '{3, 256}, '{0, 8}};
+    for (int i = 0; i < held_count; i++) begin
+      cq_packet p = script_read(shapes[i % shapes.size()][0], shapes[i % shapes.size()][1]);
+      p.strict = 1;
+      held.push_back(p);
+      send_packet(p);
+    end
+    foreach (held[i]) wait_packet_sent(held[i]);
+    wait_cycles(40);
+    axil_read('h004, value);
+    free_entries = value[20:16];
+    held_entries = depth - free_entries;
+    $display("FIGURE held_entries %0d", held_entries);
+    if (held_entries > depth / 2 || held_entries < 1)
+      report_error($sformatf("hazard: %0d held requests occupy %0d of %0d tracker entries", held_count, held_entries, depth));
+
+    filler_kind = 1;
+    filler_queues = 16'hFFFE;
+    filler_entries = 8;
+    filler_target = 40;
+    filler_on = 1;
+    wait_cycles(300);
+    beats_start = cc_beats;
+    wait_cycles(int'(window));
+    figure = int'((cc_beats - beats_start) * 1000 / window);
+    foreach (held[i])
+      if (held[i].first_beat_time >= 0)
+        report_error($sformatf("hazard: held read at dword %0h completed while its entry was busy", held[i].address));
+    filler_on = 0;
+    $display("FIGURE held_cpl_beats_per_kcycle %0d", figure);
+    if (figure < 1000)
+      report_error($sformatf("hazard: %0d completion beats per 1000 cycles with %0d entries held", figure, held_entries));
+
+    desc_hold = 0;
+    foreach (held[i]) wait_packet_done(held[i]);
+    settle();
+    check_quiet_registers("hazard");
+    finish_run();
+  endtask
+
+  // reads of every length, alignment and region, under back-pressure
+  task automatic run_reads();
+    watchdog_cycles = 40000;
+    start_run(0, 16'h00FF);
+    cc_ready_percent = 60;
+    rq_ready_percent = 70;
+    cqe_ready_percent = 70;
+    iop.list_percent = 70;
+    iop.max_list_beats = 4;
+    iop.automatic_mode = 1;
+    wait_cycles(1200);
+    iop.automatic_mode = 0;
+    settle();
+
+    for (int length = 1; length <= 128; length++) begin
+      int offset = (length * 7) % 32;
+      int base = length % 2 ? ((length * 11) % 8) * 512 + offset : 'h2000 + ((length * 29) % 128) * 32 + offset;
+      int limit = base < 'h2000 ? 'h2000 : 'h3000;
+      if (base + length > limit) base = limit - length;
+      issue_read(base, length);
+    end
+    for (int length = 129; length <= 1024; length += 61) begin
+      int offset = (length * 3) % 32;
+      issue_read(((length * 5) % 4) * 512 + offset, length);
+      issue_read('h2000 + ((length * 7) % 64) * 32 + offset, length);
+    end
+    for (int k = 0; k < 3; k++) begin
+      issue_read(k * 13, 1024);
+      issue_read('h2C00 - k * 13, 1024);
+    end
+    issue_read('h1C00, 1024);
+    issue_read('h2000 - 1024, 1024);
+    issue_read('h3000 - 1024, 1024);
+    for (int a = 0; a < 32; a++) issue_read('h0100 + a, 40, 12);
+    for (int a = 0; a < 32; a++) issue_read('h2100 + a, 33, 12);
+    wait_idle_reads();
+
+    // traffic with reads mixed in, all outputs back-pressured
+    iop.automatic_mode = 1;
+    filler_kind = 1;
+    filler_queues = 16'h00FF;
+    filler_entries = 32;
+    filler_target = 24;
+    filler_on = 1;
+    cq_gap_percent = 20;
+    desc_gap_percent = 20;
+    wait_cycles(2500);
+    iop.automatic_mode = 0;
+    filler_on = 0;
+    settle();
+    check_quiet_registers("reads");
+    finish_run();
+  endtask
+
+  function descriptor raw_descriptor(int queue, bit list, int beat_count, int last_at);
+    descriptor d = new();
+    bit [255:0] beat0 = rng.word();
+    beat0[19:16] = queue;
+    beat0[20] = list;
+    beat0[31:24] = iop.tag_next[queue];
+    d.queue = queue;
+    d.list = list;
+    d.iop_tag = beat0[31:24];
+    d.scripted = 1;
+    d.beats.push_back(beat0);
+    for (int k = 1; k < beat_count; k++) d.beats.push_back(rng.word());
+    foreach (d.beats[i]) d.last.push_back(i == last_at);
+    return d;
+  endfunction
+
+  // error requests, their completions and counters, descriptor framing and register errors
+  task automatic run_errors();
+    bit [31:0] value;
+    axil_op write_op;
+    axil_op read_op;
+    int read_kinds [4] = '{TYPE_IO_READ, TYPE_READ_LOCK, TYPE_CFG_READ0, TYPE_CFG_READ1};
+    int write_kinds [3] = '{TYPE_IO_WRITE, TYPE_CFG_WRITE0, TYPE_CFG_WRITE1};
+    int ur_addresses [8] = '{'h3000, 'h3456, 'h3800, 'h3FFF, 'h1FFF, 'h2FFC, 'h37F0, 'h3FF0};
+    int unmapped [7] = '{'h018, 'h01C, 'h034, 'h0FC, 'h200, 'h7FC, 'hFFFC};
+    watchdog_cycles = 20000;
+    start_run(1, 16'h000F);
+    cc_ready_percent = 80;
+    iop.list_percent = 50;
+    iop.automatic_mode = 1;
+    wait_cycles(300);
+
+    // non-posted requests other than memory reads
+    foreach (read_kinds[k]) begin
+      send_packet(script_read('h0040, 1, read_kinds[k]));
+      send_packet(script_read('h3010, 2, read_kinds[k]));
+    end
+    foreach (write_kinds[k]) send_packet(script_write(write_kinds[k], 'h0013, 1));
+    send_packet(script_write(TYPE_FETCH_ADD, 'h3004, 1));
+    send_packet(script_write(TYPE_FETCH_ADD, 'h0022, 2));
+    send_packet(script_write(TYPE_SWAP, 'h3802, 2));
+    send_packet(script_write(TYPE_SWAP, 'h2007, 2));
+    send_packet(script_write(TYPE_CAS, 'h3006, 4));
+    send_packet(script_write(TYPE_CAS, 'h0106, 8));
+
+    // memory reads outside SQ and PRP, or across regions
+    foreach (ur_addresses[k]) begin
+      send_packet(script_read(ur_addresses[k], 2));
+      send_packet(script_read(ur_addresses[k], 40));
+    end
+    send_packet(script_read('h1000, 1024));
+
+    // posted writes outside the CQ region, and messages
+    send_packet(script_write(TYPE_MEM_WRITE, 'h0010, 1));
+    send_packet(script_write(TYPE_MEM_WRITE, 'h2005, 8));
+    send_packet(script_write(TYPE_MEM_WRITE, 'h3800, 4));
+    send_packet(script_read('h0000, 1, TYPE_MESSAGE));
+    send_packet(script_write(TYPE_MESSAGE_DATA, 'h0002, 2));
+    send_packet(script_write(15, 'h3003, 3));
+
+    // malformed CQE writes and one to a disabled queue
+    send_packet(script_write(TYPE_MEM_WRITE, 'h3002, 4));
+    send_packet(script_write(TYPE_MEM_WRITE, 'h3004, 6));
+    send_packet(script_write(TYPE_MEM_WRITE, 'h37FC, 8));
+    begin
+      cq_packet p = script_write(TYPE_MEM_WRITE, 'h3008, 4);
+      p.keep[0][1] = 0;
+      send_packet(p);
+    end
+    begin
+      cq_packet p = script_write(TYPE_MEM_WRITE, 'h3014, 8);
+      p.keep[1][0] = 0;
+      send_packet(p);
+    end
+    send_packet(script_write(TYPE_MEM_WRITE, 'h3000 + 12 * 128, 4));
+    send_packet(script_write(TYPE_MEM_WRITE, 'h3000 + 12 * 128 + 4, 8));
+
+    // a beat outside any request
+    begin
+      cq_packet p = script_write(TYPE_MEM_WRITE, 'h3100, 4);
+      p.kind = -1;
+      send_packet(p);
+    end
+    send_packet(script_read('h0005, 3));
+    wait_idle_reads();
+    wait_cycles(50);
+
+    // descriptor framing
+    iop.automatic_mode = 0;
+    wait_descriptors_out();
+    settle();
+    begin
+      descriptor d;
+      d = raw_descriptor(0, 0, 1, 0);
+      iop.scripted.push_back(d);
+      d = raw_descriptor(1, 0, 4, 3);
+      iop.taken(d);
+      iop.scripted.push_back(d);
+      d = raw_descriptor(2, 1, 2, 1);
+      iop.taken(d);
+      iop.scripted.push_back(d);
+      d = raw_descriptor(3, 1, 8, 7);
+      iop.taken(d);
+      iop.scripted.push_back(d);
+      d = raw_descriptor(9, 1, 3, 2);
+      iop.scripted.push_back(d);
+      d = raw_descriptor(9, 0, 1, 0);
+      iop.scripted.push_back(d);
+      d = raw_descriptor(0, 1, 6, 5);
+      iop.taken(d);
+      iop.scripted.push_back(d);
+      for (int q = 0; q < 4; q++) drive[q].full_slot_percent = 100;
+    end
+    wait_descriptors_out();
+    settle();
+    check_counters("errors");
+
+    // register responses
+    axil_write('h000, 32'h1);
+    axil_write('h004, 32'h1);
+    axil_write('h108 + 16 * 3, 32'h1F1F);
+    axil_write('h10C + 16 * 7, 32'h1);
+    foreach (unmapped[k]) begin
+      axil_read(unmapped[k], value);
+      axil_write(unmapped[k], 32'hFFFF_FFFF);
+    end
+    axil_write('h014, 32'hA5A5_5A5A, 4'b0101);
+    axil_expect('h014, model.register_value('h014), "strobe");
+    axil_write('h010, 32'hFFFF_FFFF, 4'b0011);
+    axil_write('h00C, 32'hFFFF_FFFF, 4'b0010);
+    axil_expect('h00C, model.register_value('h00C), "strobe");
+    axil_write('h00C, 32'h0000_0008);
+    axil_write('h008, 32'hFFFF_000F);
+    axil_expect('h008, 32'h0000_000F, "QUEUE_ENABLE");
+
+    // write and read waiting together: the write goes first
+    write_op = new(1, 'h010, 32'h5678_0000, 4'hF);
+    read_op = new(0, 'h010, 0, 0);
+    read_op.start_time = -2;
+    axil_queue.push_back(write_op);
+    axil_queue.push_back(read_op);
+    while (write_op.status == AXIL_WAITING || read_op.status == AXIL_WAITING) @(tick);
+    if (read_op.response_time < write_op.response_time || read_op.read_data != 32'h5678_0000)
+      report_error($sformatf("axil: read waiting with a write was served first (read %08h)", read_op.read_data));
+
+    // address before data and data before address
+    write_op = new(1, 'h014, 32'h0000_00AB, 4'hF);
+    write_op.data_delay = 3;
+    axil_run(write_op);
+    write_op = new(1, 'h010, 32'h1234_0000, 4'hF);
+    write_op.data_delay = -3;
+    axil_run(write_op);
+    axil_expect('h010, 32'h1234_0000, "data before address");
+    axil_expect('h014, 32'h0000_00AB, "address before data");
+    axil_ready_percent = 50;
+    for (int k = 0; k < 8; k++) axil_expect('h100 + 16 * k, doorbell_address(k)[31:0], "doorbell");
+    axil_ready_percent = 100;
+
+    iop.automatic_mode = 1;
+    wait_cycles(400);
+    iop.automatic_mode = 0;
+    settle();
+    check_quiet_registers("errors");
+    finish_run();
+  endtask
+
+  // wraps, back-pressure on doorbells and CQEs, a paused drive, a full queue, disable in mid-traffic
+  task automatic run_queues();
+    longint taken_start;
+    int rate;
+    longint start;
+    descriptor d;
+    watchdog_cycles = 30000;
+    start_run(2, 16'hFFFF);
+    rq_ready_percent = 40;
+    cqe_ready_percent = 50;
+    cc_ready_percent = 90;
+    iop.list_percent = 40;
+    iop.max_list_beats = 3;
+    iop.automatic_mode = 1;
+    for (int q = 0; q < 16; q++) drive[q].completion_delay = 60;
+    wait_cycles(3000);
+
+    // drive 5 stops; its queue fills while the others go on
+    rq_ready_percent = 100;
+    cqe_ready_percent = 100;
+    drive[5].paused = 1;
+    start = cycle;
+    while (!s_desc_full[5] && cycle - start < 3000) @(tick);
+    if (!s_desc_full[5]) report_error("queues: desc_full[5] never rose with drive 5 paused");
+    wait_cycles(100);
+    taken_start = descriptors_taken;
+    wait_cycles(1000);
+    rate = int'(descriptors_taken - taken_start);
+    $display("queues: %0d descriptors per 1000 cycles with queue 5 full", rate);
+    if (rate < 245) report_error($sformatf("queues: only %0d descriptors per 1000 cycles while queue 5 is full", rate));
+
+    // a descriptor for the full queue stalls the stream until drive 5 frees an entry
+    iop.automatic_mode = 0;
+    wait_descriptors_out();
+    d = make_descriptor(rng, 5, 1, 2, iop.tag_next[5]);
+    iop.scripted.push_back(d);
+    wait_cycles(300);
+    if (d.sent != 0) report_error("queues: descriptor for full queue 5 was taken");
+    if (desc_ready !== 1'b0) report_error("queues: desc_ready high while beat 0 is for a full queue");
+    iop.taken(d);
+    drive[5].paused = 0;
+    start = cycle;
+    while (d.sent == 0 && cycle - start < 2000) @(tick);
+    if (d.sent == 0) report_error("queues: descriptor for queue 5 still stalled after drive 5 resumed");
+    wait_descriptors_out();
+
+    // queue 3 disabled with commands outstanding, then enabled again, all in traffic
+    iop.automatic_mode = 1;
+    wait_cycles(300);
+    iop.allowed[3] = 0;
+    wait_cycles(100);
+    drive[3].hold_completions = 1;
+    wait_cycles(100);
+    rq_ready_percent = 0;
+    wait_cycles(40);
+    enable_queues(16'hFFF7);
+    rq_ready_percent = 100;
+    begin
+      descriptor late = raw_descriptor(3, 0, 2, 1);
+      iop.automatic_mode = 0;
+      wait_descriptors_out();
+      iop.scripted.push_back(late);
+      wait_descriptors_out();
+      iop.automatic_mode = 1;
+    end
+    send_packet(script_write(TYPE_MEM_WRITE, 'h3000 + 3 * 128, 4));
+    wait_cycles(500);
+    drive[3].hold_completions = 0;
+    enable_queues(16'hFFFF);
+    wait_cycles(1500);
+
+    // doorbells under heavy back-pressure, so that they merge
+    rq_ready_percent = 10;
+    wait_cycles(800);
+    rq_ready_percent = 100;
+    iop.automatic_mode = 0;
+    settle();
+    check_quiet_registers("queues");
+    finish_run();
+  endtask
+
+  function int owned_slot(int q);
+    for (int s = 0; s < 128; s++)
+      if (model.slot_owner[s] == q) return s;
+    return -1;
+  endfunction
+
+  // PRP slot ownership with the pool exhausted
+  task automatic run_slots();
+    longint start;
+    int slot;
+    descriptor d;
+    watchdog_cycles = 20000;
+    start_run(0, 16'hFFFF);
+    for (int q = 0; q < 16; q++) begin
+      drive[q].hold_completions = 1;
+      iop.allowed[q] = q < 5;
+    end
+    iop.list_percent = 100;
+    iop.max_list_beats = 1;
+    iop.automatic_mode = 1;
+    start = cycle;
+    while (!s_desc_prp_empty && cycle - start < 3000) @(tick);
+    iop.automatic_mode = 0;
+    wait_descriptors_out();
+    settle();
+    if (model.slots_free() != 0 || !s_desc_prp_empty)
+      report_error($sformatf("slots: pool not exhausted (%0d free, desc_prp_empty %0d)", model.slots_free(), s_desc_prp_empty));
+
+    // a CQE on queue 3 that names a slot of queue 0
+    slot = owned_slot(0);
+    send_packet(drive[3].custom_cqe({1'b1, 7'(slot), 8'hEE}));
+    wait_cycles(100);
+
+    // a command without a list on queue 1 completes before its commands with lists
+    d = make_descriptor(rng, 1, 0, 0, iop.tag_next[1]);
+    iop.taken(d);
+    iop.scripted.push_back(d);
+    wait_descriptors_out();
+    settle();
+    foreach (drive[1].fetched[i])
+      if (!drive[1].fetched[i].list) begin
+        send_packet(drive[1].complete_fetched(i));
+        break;
+      end
+    slot = owned_slot(1);
+    send_packet(drive[1].custom_cqe({1'b0, 7'(slot), 8'hED}));
+    wait_cycles(100);
+    if (!s_desc_prp_empty) report_error("slots: a CQE without a list freed a slot");
+
+    // a list descriptor with the pool empty waits, then takes the one slot that queue 2 frees
+    d = make_descriptor(rng, 6, 1, 1, iop.tag_next[6]);
+    iop.taken(d);
+    iop.scripted.push_back(d);
+    wait_cycles(300);
+    if (d.sent != 0) report_error("slots: list descriptor taken with no free slot");
+    foreach (drive[2].fetched[i])
+      if (drive[2].fetched[i].list) begin
+        send_packet(drive[2].complete_fetched(i));
+        break;
+      end
+    start = cycle;
+    while (d.sent == 0 && cycle - start < 1000) @(tick);
+    if (d.sent == 0) report_error("slots: list descriptor still stalled after a slot was freed");
+    drive[6].hold_completions = 0;
+    wait_descriptors_out();
+    settle();
+
+    // disabling queue 4 gives its slots back
+    enable_queues(16'hFFEF);
+    wait_cycles(60);
+    if (s_desc_prp_empty) report_error("slots: disabling queue 4 freed no slot");
+    iop.allowed[4] = 0;
+    for (int q = 0; q < 16; q++) drive[q].hold_completions = 0;
+    iop.list_percent = 50;
+    iop.automatic_mode = 1;
+    wait_cycles(1200);
+    iop.automatic_mode = 0;
+    settle();
+    enable_queues(16'hFFFF);
+    check_quiet_registers("slots");
+    finish_run();
+  endtask
+
+  task automatic restart_traffic();
+    configure(16'hFFFF);
+    iop.list_percent = 50;
+    iop.automatic_mode = 1;
+    filler_kind = 1;
+    filler_queues = 16'hFFFF;
+    filler_entries = 32;
+    filler_target = 16;
+    filler_on = 1;
+  endtask
+
+  // core reset alone and with cfg reset, each in mid-traffic
+  task automatic run_core_reset();
+    cq_packet cut;
+    cq_packet after;
+    axil_op write_op;
+    axil_op first_access;
+    descriptor d;
+    bit [31:0] value;
+    watchdog_cycles = 20000;
+    start_run(1, 16'hFFFF);
+    cc_ready_percent = 85;
+    rq_ready_percent = 85;
+    cqe_ready_percent = 85;
+    restart_traffic();
+    wait_cycles(1500);
+
+    // a CQE write cut after its first beat, an AXI4-Lite write open, at the minimum length
+    cut = script_write(TYPE_MEM_WRITE, 'h3000 + 2 * 128 + 4, 20);
+    cut.hold_after = 0;
+    cq_hold = 1;
+    send_packet(cut);
+    while (cut.sent == 0) @(tick);
+    write_op = new(1, 'h014, 32'h0000_0077, 4'hF);
+    axil_queue.push_back(write_op);
+    while (!(write_op.address_done && write_op.data_done) && write_op.status == AXIL_WAITING) @(tick);
+    core_rst_n = 0;
+    wait_cycles(1);
+    cq_hold = 0;
+    wait_cycles(3);
+    after = script_read('h0044, 6);
+    send_packet(after);
+    d = raw_descriptor(15, 0, 2, 1);
+    iop.scripted.push_back(d);
+    first_access = new(1, 'h008, 32'h0000_0001, 4'hF);
+    axil_queue.push_back(first_access);
+    core_rst_n = 1;
+    while (write_op.status == AXIL_WAITING) @(tick);
+    if (write_op.status == AXIL_DONE && write_op.response != 2'b10 && write_op.response_time > core_reset_act_time + 6)
+      report_error("core reset: the write open across it did not end with SLVERR");
+    axil_read('h004, value);
+    if (!value[0]) report_error($sformatf("core reset: STATUS %08h shows no CQ clearing during the sweep", value));
+    while (first_access.status == AXIL_WAITING) @(tick);
+    axil_expect('h014, 0, "core reset clears BAR_BASE_HI");
+    wait_packet_done(after);
+    wait_descriptors_out();
+    settle();
+    check_counters("core reset");
+    axil_expect('h008, 32'h1, "first access after core reset");
+
+    // longer core reset with everything busy
+    restart_traffic();
+    wait_cycles(1200);
+    core_reset_pulse(11);
+    wait_sweep();
+    check_counters("second core reset");
+    restart_traffic();
+    wait_cycles(1000);
+
+    // both resets together at their minimum
+    both_reset_pulse();
+    wait_sweep();
+    restart_traffic();
+    wait_cycles(1000);
+    iop.automatic_mode = 0;
+    filler_on = 0;
+    settle();
+    check_quiet_registers("core reset");
+    finish_run();
+  endtask
+
+  // cfg reset alone in mid-traffic keeps the configuration
+  task automatic run_cfg_reset();
+    axil_op op;
+    bit [31:0] value;
+    longint start;
+    watchdog_cycles = 16000;
+    start_run(0, 16'hFFFF);
+    cc_ready_percent = 90;
+    restart_traffic();
+    wait_cycles(800);
+
+    // a write whose address and data were taken
+    op = new(1, 'h014, 32'h0000_0C0D, 4'hF);
+    axil_queue.push_back(op);
+    while (!(op.address_done && op.data_done) && op.status == AXIL_WAITING) @(tick);
+    cfg_reset_pulse();
+    if (op.status == AXIL_DONE) begin
+      if (op.response_time > cfg_reset_act_time + 2)
+        report_error("cfg reset: a response came after the reset");
+    end
+    axil_read('h014, value);
+    if (value == 32'h0000_0C0D && op.status != AXIL_DONE) model.register_write(cycle, 'h014, 32'h0000_0C0D, 4'hF);
+    else if (value != model.register_value('h014))
+      report_error($sformatf("cfg reset: BAR_BASE_HI reads %08h, neither old nor written", value));
+    for (int q = 0; q < 16; q++) axil_expect('h100 + 16 * q, doorbell_address(q)[31:0], "cfg reset keeps doorbells");
+    axil_expect('h008, 32'h0000_FFFF, "cfg reset keeps QUEUE_ENABLE");
+    axil_expect('h00C, 32'h0000_0008, "cfg reset keeps DOORBELL_STRIDE");
+    wait_cycles(400);
+
+    // during a read, and a write to QUEUE_ENABLE that is offered in the first cycle after the reset
+    op = new(0, 'h004, 0, 0);
+    axil_queue.push_back(op);
+    while (op.start_time < 0) @(tick);
+    wait_cycles(1);
+    cfg_rst_n = 0;
+    wait_cycles(8);
+    op = new(1, 'h00C, 32'h0000_0008, 4'hF);
+    axil_queue.push_back(op);
+    cfg_rst_n = 1;
+    wait_cycles(200);
+    while (axil_queue.size() != 0 || axil_write_op != null) @(tick);
+
+    // with the port idle
+    cfg_reset_pulse();
+    axil_expect('h010, 32'h1234_0000, "cfg reset keeps BAR_BASE_LO");
+    wait_cycles(600);
+    iop.automatic_mode = 0;
+    filler_on = 0;
+    settle();
+    check_quiet_registers("cfg reset");
+    finish_run();
+  endtask
+
+  // every start offset of a reset across one AXI4-Lite transfer
+  task automatic run_reset_sweep();
+    bit [31:0] value;
+    int duration [2];
+    watchdog_cycles = 30000;
+    start_run(2, 16'h0001);
+    for (int kind = 0; kind < 2; kind++) begin
+      axil_op op = new(kind == 0, kind == 0 ? 'h014 : 'h000, 32'h0000_0101, 4'hF);
+      axil_run(op);
+      duration[kind] = int'(op.response_time - op.start_time);
+      $display("reset_sweep: %s takes %0d core cycles", kind == 0 ? "write" : "read", duration[kind]);
+    end
+    for (int which = 0; which < 3; which++)
+      for (int kind = 0; kind < 2; kind++)
+        for (int offset = 0; offset <= duration[kind] + 3; offset++) begin
+          axil_op op;
+          bit [31:0] old_value = model.register_value('h014);
+          bit [31:0] written = 32'h00AB_0000 + which * 256 + kind * 64 + offset;
+          longint core_release;
+          op = new(kind == 0, kind == 0 ? 'h014 : 'h000, written, 4'hF);
+          while (cfg_clk != 1) @(tick);
+          axil_queue.push_back(op);
+          while (op.start_time < 0) @(tick);
+          while (cycle < op.start_time + offset) @(tick);
+          if (which != 1) core_rst_n = 0;
+          if (which != 0) cfg_rst_n = 0;
+          wait_cycles(4);
+          core_rst_n = 1;
+          core_release = cycle;
+          if (which != 0) begin
+            wait_cycles(4);
+            cfg_rst_n = 1;
+          end
+          while (op.status == AXIL_WAITING && cycle < core_release + 60) @(tick);
+          if (op.status == AXIL_WAITING) report_error($sformatf("reset_sweep: transfer never ended (offset %0d)", offset));
+          if (which == 0 && op.status != AXIL_DONE) report_error("reset_sweep: core reset alone abandoned a transfer");
+          if (kind == 0) begin
+            axil_read('h014, value);
+            if (which == 1) begin
+              if (op.status == AXIL_ABANDONED && value == written) model.register_write(cycle, 'h014, written, 4'hF);
+              else if (value != model.register_value('h014))
+                report_error($sformatf("reset_sweep: cfg reset at offset %0d left BAR_BASE_HI %08h (before %08h, written %08h)",
+                                       offset, value, old_value, written));
+            end else begin
+              bit after_release = op.accept_time > core_release + 1;
+              if (value != (after_release ? written : 0))
+                report_error($sformatf("reset_sweep: %s at offset %0d left BAR_BASE_HI %08h (written %08h, taken at %0d, release %0d)",
+                                       which == 0 ? "core reset" : "both resets", offset, value, written, op.accept_time,
+                                       core_release));
+              if (value != model.register_value('h014)) model.register_write(cycle, 'h014, value, 4'hF);
+            end
+          end
+          wait_cycles(2);
+        end
+    wait_sweep();
+    configure(16'h0001);
+    settle();
+    check_quiet_registers("reset sweep");
+    finish_run();
+  endtask
+
+  task automatic run_findings();
+    watchdog_cycles = 10000;
+    start_run(0, 16'hFFFF);
+    settle();
+    check_quiet_registers("findings");
+    finish_run();
+  endtask
+
+  task automatic run_test();
+    case (test)
+      "workload": run_workload();
+      "latency": run_latency();
+      "hazard": run_hazard();
+      "reads": run_reads();
+      "errors": run_errors();
+      "queues": run_queues();
+      "slots": run_slots();
+      "core_reset": run_core_reset();
+      "cfg_reset": run_cfg_reset();
+      "reset_sweep": run_reset_sweep();
+      "findings": run_findings();
+      default: begin
+        report_error({"unknown test ", test});
+        finish_run();
+      end
+    endcase
+  endtask
