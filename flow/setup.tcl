@@ -28,6 +28,7 @@ set min_clock_routing_layer M4
 set max_routing_layer M7
 
 # timing views by corner, the SRAMs' typical view in each
+# Sequential cells come from the stack's copies, whose clock gates pass a rising edge when held open.
 set corner(slow) SS
 set corner(typical) TT
 set corner(fast) FF
@@ -36,7 +37,8 @@ foreach role {slow typical fast} {
     set libs($role) {}
     foreach flavour {LVT SLVT RVT} {
         foreach {group release} {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SEQ 220123.lib SIMPLE 211120.lib.gz} {
-            lappend libs($role) $liberty_dir/asap7sc7p5t_${group}_${flavour}_$corner($role)_nldm_$release
+            set folder [expr {$group eq "SEQ" ? "$stack_dir/lib" : $liberty_dir}]
+            lappend libs($role) $folder/asap7sc7p5t_${group}_${flavour}_$corner($role)_nldm_$release
         }
     }
     foreach master $sram_masters {

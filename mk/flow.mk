@@ -19,7 +19,8 @@ stack_inputs = scripts/derive_stack.tcl \
 	$(addprefix $(PLATFORM_DIR)/,config.mk fastroute.tcl setRC.tcl rcx_patterns.rules openRoad/make_tracks.tcl \
 	KLayout/asap7.lyt KLayout/asap7.lyp lef/asap7_tech_1x_201209.lef lef/fakeram7_256x256.lef lef/fakeram_256x128.lef) \
 	$(foreach flavour,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef \
-	$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+	$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds) \
+	$(foreach flavour,LVT SLVT RVT,$(foreach corner,SS TT FF,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(flavour)_$(corner)_nldm_220123.lib))
 
 stack: $(STACK_DIR)/stack.done
 

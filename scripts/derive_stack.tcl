@@ -20,6 +20,12 @@ set cell_lefs {
     fakeram7_256x256.lef fakeram_256x128.lef
 }
 set cell_gds {asap7sc7p5t_28_R_220121a.gds asap7sc7p5t_28_L_220121a.gds asap7sc7p5t_28_SL_220121a.gds}
+set seq_libs {}
+foreach flavour {LVT SLVT RVT} {
+    foreach corner {SS TT FF} {
+        lappend seq_libs asap7sc7p5t_SEQ_${flavour}_${corner}_nldm_220123.lib
+    }
+}
 
 proc read_text {path} {
     set channel [open $path r]
@@ -50,7 +56,7 @@ proc removed_word {line} {
     return ""
 }
 
-foreach folder {lef gds openroad klayout} {
+foreach folder {lef gds lib openroad klayout} {
     file mkdir [file join $out $folder]
 }
 
@@ -115,6 +121,16 @@ foreach name $cell_lefs {
 }
 foreach name $cell_gds {
     file copy -force [file join $kit gds $name] [file join $out gds $name]
+}
+
+# Each ICG's falling GCLK arc carries a condition that disables its default arc in
+# OpenSTA, so a gate held open would pass no rising edge and leave its registers
+# untimed. The copies drop that condition, as sign-off does.
+foreach name $seq_libs {
+    set text [read_text [file join $kit lib NLDM $name]]
+    set count [regsub -all {(timing_type : combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {\1} text]
+    if {$count == 0} { fail "$name has no conditional ICG arc to mend" }
+    write_text [file join $out lib $name] $text
 }
 
 # tracks
