@@ -1,0 +1,278 @@
+module nqe_read_responder #(
+  parameter int TRACKER_DEPTH = 16
+) (
+  input  logic                                  clk,
+  input  logic                                  reset,
+  input  logic                                  scan_en,
+
+  input  logic [TRACKER_DEPTH-1:0]              entry_active,
+  input  logic [TRACKER_DEPTH-1:0]              entry_prp,
+  input  logic [TRACKER_DEPTH-1:0][7:0]         entry_block,
+  input  logic [TRACKER_DEPTH-1:0][1:0]         entry_next_slot,
+  input  logic [TRACKER_DEPTH-1:0][1:0]         entry_last_slot,
+  input  logic [TRACKER_DEPTH-1:0][TRACKER_DEPTH-1:0] entry_older,
+  input  logic [TRACKER_DEPTH-1:0]              kill,
+  output logic [TRACKER_DEPTH-1:0]              grant,
+  output logic [TRACKER_DEPTH-1:0]              hazard,
+
+  input  logic                                  build_wr_valid,
+  input  logic                                  build_wr_prp,
+  input  logic [1:0]                            build_wr_bank,
+  input  logic [7:0]                            build_wr_addr,
+  input  logic [255:0]                          build_wr_data,
+  output logic                                  build_wr_accept,
+
+  input  logic [3:0]                            busy_valid,
+  input  logic [3:0]                            busy_prp,
+  input  logic [3:0][8:0]                       busy_index,
+
+  output logic [5:0]                            bank_ce,
+  output logic [5:0]                            bank_we,
+  output logic [5:0][7:0]                       bank_addr,
+  output logic [5:0][255:0]                     bank_wdata,
+
+  output logic [5:0]                            read_select,
+  output logic [TRACKER_DEPTH*4-1:0]            land_slot
+);
+
+  localparam int DEPTH = TRACKER_DEPTH;
+  localparam int INDEX_WIDTH = $clog2(TRACKER_DEPTH);
+
+  logic control_clk;
+  logic write_data_clk;
+
+  logic [DEPTH-1:0][5:0] entry_bank;
+  logic [DEPTH-1:0][7:0] entry_row;
+  logic [DEPTH-1:0] candidate;
+  logic [DEPTH-1:0] eligible;
+  logic [DEPTH-1:0] preferred;
+  logic [DEPTH-1:0] contender;
+  logic [5:0] request_bank;
+  logic [5:0] refused_bank;
+  logic [5:0] write_block;
+  logic [5:0] read_want;
+  logic [5:0] read_first;
+
+  logic grant_any;
+  logic [INDEX_WIDTH-1:0] grant_index;
+  logic [1:0] grant_slot_next;
+  logic [5:0] grant_bank_next;
+  logic [7:0] grant_row_next;
+
+  logic grant_valid;
+  logic [INDEX_WIDTH-1:0] grant_entry;
+  logic [1:0] grant_slot;
+  logic [5:0] grant_bank;
+  logic [7:0] grant_row;
+
+  logic write_valid;
+  logic [5:0] write_bank;
+  logic [7:0] write_addr;
+  logic [255:0] write_data;
+
+  logic bank_stage_valid;
+  logic [INDEX_WIDTH-1:0] bank_stage_entry;
+  logic [1:0] bank_stage_slot;
+  logic [5:0] bank_stage_bank;
+
+  logic macro_stage_valid;
+  logic [INDEX_WIDTH-1:0] macro_stage_entry;
+  logic [1:0] macro_stage_slot;
+
+  nqe_clock_gate u_gate_control (
+    .clk         (clk),
+    .enable      (1'b1),
+    .test_enable (scan_en),
+    .gated_clk   (control_clk)
+  );
+
+  // next beat of each entry: bank, row and hazard
+  // The check also covers the SQ entry of the chunk's last beat, so a chunk
+  // does not start reading one entry while the next one is being written.
+  always_comb begin
+    for (int e = 0; e < DEPTH; e++) begin
+      if (entry_prp[e]) begin
+        entry_bank[e] = {entry_next_slot[e][0], ~entry_next_slot[e][0], 4'b0000};
+        entry_row[e] = {entry_block[e][6:0], entry_next_slot[e][1]};
+      end else begin
+        entry_bank[e] = {2'b00, 4'b0001 << entry_next_slot[e]};
+        entry_row[e] = entry_block[e];
+      end
+      hazard[e] = 1'b0;
+      for (int m = 0; m < 4; m++) begin
+        if (busy_valid[m] && busy_prp[m] == entry_prp[e]) begin
+          if (entry_prp[e] && busy_index[m][6:0] == entry_block[e][6:0]) begin
+            hazard[e] = 1'b1;
+          end
+          if (!entry_prp[e] && busy_index[m][8:1] == entry_block[e]) begin
+            if (busy_index[m][0] == entry_next_slot[e][1] || busy_index[m][0] == entry_last_slot[e][1]) begin
+              hazard[e] = 1'b1;
+            end
+          end
+        end
+      end
+    end
+  end
+
+  // bank arbitration against the builder
+  // The accept comes from registers alone, so a read that lost a bank at the
+  // last conflict refuses the builder once even if no read wants the bank now.
+  assign request_bank = build_wr_prp ? {build_wr_bank[0], ~build_wr_bank[0], 4'b0000} : {2'b00, 4'b0001 << build_wr_bank};
+  assign build_wr_accept = build_wr_valid & ~|(request_bank & read_first);
+  assign write_block = request_bank & {6{build_wr_accept}};
+  assign refused_bank = request_bank & {6{build_wr_valid & ~build_wr_accept}};
+
+  always_comb begin
+    read_want = '0;
+    for (int e = 0; e < DEPTH; e++) begin
+      candidate[e] = entry_active[e] & ~hazard[e];
+      eligible[e] = candidate[e] & ~|(entry_bank[e] & write_block);
+      read_want = read_want | (entry_bank[e] & {6{candidate[e]}});
+    end
+  end
+
+  always_ff @(posedge control_clk) begin
+    for (int m = 0; m < 6; m++) begin
+      if (reset) begin
+        read_first[m] <= 1'b0;
+      end else if (build_wr_valid && request_bank[m]) begin
+        if (read_first[m]) begin
+          read_first[m] <= 1'b0;
+        end else if (read_want[m]) begin
+          read_first[m] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // oldest eligible beat
+  // In a cycle where the builder waits for its turn, the oldest read of that
+  // bank takes it, so that a pending builder write never leaves a read
+  // stranded behind it in the next cycle.
+  always_comb begin
+    for (int e = 0; e < DEPTH; e++) begin
+      preferred[e] = eligible[e] & |(entry_bank[e] & refused_bank);
+    end
+    contender = (|preferred) ? preferred : eligible;
+    for (int e = 0; e < DEPTH; e++) begin
+      grant[e] = contender[e];
+      for (int o = 0; o < DEPTH; o++) begin
+        if (o != e && contender[o] && entry_older[o][e]) begin
+          grant[e] = 1'b0;
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    grant_any = |eligible;
+    grant_index = '0;
+    grant_slot_next = '0;
+    grant_bank_next = '0;
+    grant_row_next = '0;
+    for (int e = 0; e < DEPTH; e++) begin
+      grant_index = grant_index | ({INDEX_WIDTH{grant[e]}} & INDEX_WIDTH'(e));
+      grant_slot_next = grant_slot_next | ({2{grant[e]}} & entry_next_slot[e]);
+      grant_bank_next = grant_bank_next | ({6{grant[e]}} & entry_bank[e]);
+      grant_row_next = grant_row_next | ({8{grant[e]}} & entry_row[e]);
+    end
+  end
+
+  // grant and write request registers
+  always_ff @(posedge control_clk) begin
+    if (reset) begin
+      grant_valid <= 1'b0;
+      write_valid <= 1'b0;
+    end else begin
+      grant_valid <= grant_any;
+      write_valid <= build_wr_accept;
+    end
+    grant_entry <= grant_index;
+    grant_slot <= grant_slot_next;
+    grant_bank <= grant_bank_next;
+    grant_row <= grant_row_next;
+    write_bank <= request_bank;
+    write_addr <= build_wr_addr;
+  end
+
+  nqe_clock_gate u_gate_write_data (
+    .clk         (clk),
+    .enable      (build_wr_accept),
+    .test_enable (scan_en),
+    .gated_clk   (write_data_clk)
+  );
+
+  always_ff @(posedge write_data_clk) begin
+    write_data <= build_wr_data;
+  end
+
+  // bank control at the macro pins
+  generate
+    for (genvar m = 0; m < 6; m++) begin : g_bank
+      logic bank_read;
+      logic bank_write;
+      logic wdata_clk;
+      logic [255:0] wdata;
+
+      assign bank_read = grant_valid & grant_bank[m];
+      assign bank_write = write_valid & write_bank[m];
+
+      always_ff @(posedge control_clk) begin
+        if (reset) begin
+          bank_ce[m] <= 1'b0;
+          bank_we[m] <= 1'b0;
+        end else begin
+          bank_ce[m] <= bank_read | bank_write;
+          bank_we[m] <= bank_write;
+        end
+        bank_addr[m] <= bank_write ? write_addr : grant_row;
+      end
+
+      nqe_clock_gate u_gate_wdata (
+        .clk         (clk),
+        .enable      (bank_write),
+        .test_enable (scan_en),
+        .gated_clk   (wdata_clk)
+      );
+
+      always_ff @(posedge wdata_clk) begin
+        wdata <= write_data;
+      end
+
+      assign bank_wdata[m] = wdata;
+    end
+  endgenerate
+
+  // tags of reads in flight; a killed entry loses its beats at every stage
+  always_ff @(posedge control_clk) begin
+    if (reset) begin
+      bank_stage_valid <= 1'b0;
+      macro_stage_valid <= 1'b0;
+      read_select <= '0;
+      land_slot <= '0;
+    end else begin
+      bank_stage_valid <= grant_valid & ~kill[grant_entry];
+      macro_stage_valid <= bank_stage_valid & ~kill[bank_stage_entry];
+      read_select <= bank_stage_bank & {6{bank_stage_valid}};
+      for (int e = 0; e < DEPTH; e++) begin
+        for (int b = 0; b < 4; b++) begin
+          land_slot[e*4+b] <= macro_stage_valid & ~kill[e] & (macro_stage_entry == INDEX_WIDTH'(e)) & (macro_stage_slot == 2'(b));
+        end
+      end
+    end
+    bank_stage_entry <= grant_entry;
+    bank_stage_slot <= grant_slot;
+    bank_stage_bank <= grant_bank;
+    macro_stage_entry <= bank_stage_entry;
+    macro_stage_slot <= bank_stage_slot;
+  end
+
+  always_ff @(posedge control_clk) begin
+    if (!reset) begin
+      assert ($onehot0(grant));
+      assert ((grant & ~entry_active) == '0);
+      assert (!(grant_valid && write_valid && (grant_bank & write_bank) != '0));
+    end
+  end
+
+endmodule
