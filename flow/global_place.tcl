@@ -1,0 +1,26 @@
+source [file join [file dirname [info script]] views.tcl]
+source [file join $flow_dir scan.tcl]
+
+open_stage 2_floorplan
+set_layers
+check_constraints
+check_macros
+check_supplies
+
+# the cells take a quarter of the free core, so a target density well above
+# that keeps connected cells together
+set density 0.60
+global_placement -skip_io -density $density
+
+report_step "scan chains"
+stitch_scan_chains 16 [file join $build_dir scan_chains.txt]
+buffer_ports
+
+place_pins -hor_layers M4 -ver_layers M5
+global_placement -timing_driven -density $density
+detailed_placement
+check_placement
+
+estimate_parasitics -placement
+report_timing 3_gpl
+save_stage 3_gpl

@@ -1,0 +1,121 @@
+set flow_dir [file dirname [file normalize [info script]]]
+source [expr {[info exists ::env(NQE_SETUP)] ? $::env(NQE_SETUP) : "flow/setup.tcl"}]
+set build_dir $block_dir
+set_thread_count $threads
+suppress_message STA 1212
+
+proc read_libraries {} {
+  define_corners slow fast
+  foreach corner {slow fast} {
+    foreach lib $::libs($corner) {
+      read_liberty -corner $corner $lib
+    }
+  }
+}
+
+proc read_physical {} {
+  read_lef $::tech_lef
+  foreach lef [concat $::cell_lefs $::macro_lefs] {
+    read_lef $lef
+  }
+}
+
+proc load_constraints {} {
+  read_sdc $::func_sdc
+  source $::rc_tcl
+  set_dont_use $::dont_use
+}
+
+proc open_stage {name} {
+  read_libraries
+  read_db [file join $::build_dir $name.odb]
+  load_constraints
+}
+
+proc save_stage {name} {
+  write_db [file join $::build_dir $name.odb]
+  write_verilog [file join $::build_dir $name.v]
+}
+
+proc micron {dbu} {
+  return [ord::dbu_to_microns $dbu]
+}
+
+proc dbu {um} {
+  return [ord::microns_to_dbu $um]
+}
+
+proc macro_instances {} {
+  set macros {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend macros $inst
+    }
+  }
+  return $macros
+}
+
+proc report_step {title} {
+  puts "\n== $title"
+}
+
+proc set_layers {} {
+  source $::route_layers_tcl
+}
+
+# func mode (the SDC's case analysis), worst paths first
+proc report_timing {stage} {
+  set report [file join $::build_dir $stage.timing.rpt]
+  puts "\n== $stage, func mode, slow corner"
+  report_tns -digits 1
+  report_wns -digits 1
+  report_checks -path_delay max -corner slow -group_path_count 30 -format summary -digits 1 > $report
+  report_checks -path_delay max -corner slow -group_path_count 10 -fields {fanout cap slew} -digits 1 >> $report
+  report_checks -path_delay min -corner fast -group_path_count 10 -format summary -digits 1 >> $report
+  report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+  report_checks -path_delay max -corner slow -group_path_count 10 -format summary -digits 1
+}
+
+# stop on what the constraints leave untimed or the floorplan leaves loose
+proc check_constraints {} {
+  sta::redirect_string_begin
+  check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks
+  set text [string trim [sta::redirect_string_end]]
+  if {$text ne ""} {
+    puts $text
+    error "check_setup found unconstrained or unclocked logic"
+  }
+}
+
+proc check_supplies {} {
+  set loose 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+        incr loose
+      }
+    }
+  }
+  if {$loose > 0} {
+    error "$loose supply pins are not connected"
+  }
+}
+
+proc check_macros {} {
+  set core [[ord::get_db_block] getCoreArea]
+  set boxes {}
+  foreach inst [macro_instances] {
+    set box [$inst getBBox]
+    if {![$inst isPlaced] || [$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] \
+        || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      error "[$inst getName] is unplaced or outside the core"
+    }
+    foreach other $boxes {
+      lassign $other name lx ly ux uy
+      if {[$box xMin] < $ux && [$box xMax] > $lx && [$box yMin] < $uy && [$box yMax] > $ly} {
+        error "[$inst getName] overlaps $name"
+      }
+    }
+    lappend boxes [list [$inst getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}

@@ -1,0 +1,62 @@
+NQE_BUILD ?= build/nqe
+NQE_NETLIST ?= $(NQE_BUILD)/synth.v
+NQE_SETUP ?= flow/setup.tcl
+NQE_SDC ?= constraints/func.sdc
+PNR_CPUS ?= 0-$(shell expr $(THREADS) - 1)
+
+export NQE_BUILD NQE_NETLIST NQE_SETUP
+
+# a constraint that matches nothing fails the stage like an error does
+pnr_run = mkdir -p $(NQE_BUILD)/logs && \
+	taskset -c $(PNR_CPUS) openroad -no_init -exit $(1) > $(NQE_BUILD)/logs/$(2).log 2>&1 || \
+	{ tail -20 $(NQE_BUILD)/logs/$(2).log; exit 1; } ; \
+	! grep -E "STA-[0-9]+\] [a-z_ ]+ '[^']*' not found" $(NQE_BUILD)/logs/$(2).log || \
+	{ rm -f $(NQE_BUILD)/$(2).odb; exit 1; }
+
+# A stage reruns when the content of its inputs changes. Each stamp lists the
+# hashes of a stage's inputs and of the stamp before it, and is rewritten only
+# when that list differs, so touching a file without changing it reruns nothing.
+stamp = sha256sum $(2) > $(1).new && \
+	{ cmp -s $(1).new $(1) && rm -f $(1).new || mv $(1).new $(1); }
+
+stack_files = $(shell find build/stack -type f 2>/dev/null | sort)
+common_inputs = $(NQE_SETUP) flow/views.tcl $(NQE_SDC) $(stack_files)
+
+.PHONY: floorplan gpl place cts check-floorplan place-picture FORCE
+FORCE:
+
+floorplan: $(NQE_BUILD)/2_floorplan.odb
+gpl: $(NQE_BUILD)/3_gpl.odb
+place: $(NQE_BUILD)/3_place.odb
+cts: $(NQE_BUILD)/4_cts.odb
+
+$(NQE_BUILD)/2_floorplan.stamp: $(NQE_NETLIST) FORCE
+	@mkdir -p $(@D)
+	@$(call stamp,$@,$(NQE_NETLIST) $(common_inputs) flow/floorplan.tcl flow/power.tcl flow/scan.tcl)
+
+$(NQE_BUILD)/3_gpl.stamp: $(NQE_BUILD)/2_floorplan.stamp FORCE
+	@$(call stamp,$@,$< $(common_inputs) flow/global_place.tcl flow/scan.tcl)
+
+$(NQE_BUILD)/3_place.stamp: $(NQE_BUILD)/3_gpl.stamp FORCE
+	@$(call stamp,$@,$< $(common_inputs) flow/place.tcl)
+
+$(NQE_BUILD)/4_cts.stamp: $(NQE_BUILD)/3_place.stamp FORCE
+	@$(call stamp,$@,$< $(common_inputs) flow/clock.tcl)
+
+$(NQE_BUILD)/2_floorplan.odb: $(NQE_BUILD)/2_floorplan.stamp
+	$(call pnr_run,flow/floorplan.tcl,2_floorplan)
+
+$(NQE_BUILD)/3_gpl.odb: $(NQE_BUILD)/3_gpl.stamp $(NQE_BUILD)/2_floorplan.odb
+	$(call pnr_run,flow/global_place.tcl,3_gpl)
+
+$(NQE_BUILD)/3_place.odb: $(NQE_BUILD)/3_place.stamp $(NQE_BUILD)/3_gpl.odb
+	$(call pnr_run,flow/place.tcl,3_place)
+
+$(NQE_BUILD)/4_cts.odb: $(NQE_BUILD)/4_cts.stamp $(NQE_BUILD)/3_place.odb
+	$(call pnr_run,flow/clock.tcl,4_cts)
+
+check-floorplan: $(NQE_BUILD)/3_place.odb
+	openroad -no_init -exit scripts/check_floorplan.tcl
+
+place-picture: $(NQE_BUILD)/3_place.odb
+	QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/place_picture.tcl
