@@ -1,0 +1,15 @@
+source [file join [file dirname [info script]] views.tcl]
+
+open_stage 3_gpl
+set_layers
+
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -repair_tns 100
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_timing 3_place
+report_design_area
+save_stage 3_place
