@@ -16,59 +16,59 @@ The specification was reviewed before design work by readers who had no part in 
      - A completion starts before its beats can follow. A two-beat chunk has beat 0 granted at edge 2, the builder takes the bank of beat 1 at edge 3, and beat 1 is granted at edge 4. A rule of "every beat landed or granted" starts the chunk at edge 7, beat 1 lands at edge 8, and pcie_cc_tvalid drops inside the completion. The lost cycle is never made up. A re-granted slot could also send a stale word from a dropped read.
      - high
      - A chunk starts at edge T only if each beat j was granted by edge T + j - 5. Per-slot landed flags are cleared by the grant, landings of dropped grants are discarded, and the generator takes the next chunk that qualifies meanwhile.
-     - testbench assertion that pcie_cc_tvalid does not drop between the first and last beat of a completion, in every run. Workload run with builder bank conflicts, cpl_beats_per_kcycle = 1000.
+     - testbench check, in all eleven runs, that pcie_cc_tvalid stays high from the first to the last beat of a completion. workload run, with descriptors offered in each cycle against saturated SQ reads: cpl_beats_per_kcycle at least 1000.
    * - R2
      - The tracker is too shallow. A one-beat chunk holds its entry from edge 1 to edge 7, so seven live entries are needed for one beat per cycle. At a depth of 8 with 4 entries held, 4 live entries give about 570 beats per 1,000 cycles.
      - high
      - TRACKER_DEPTH at least 14, planned 16, within 14 to 24 after the first synthesis.
-     - hazard run with one-beat reads in the live traffic, at the chosen depth, held_cpl_beats_per_kcycle = 1000. The depth is recorded with the synthesis run.
+     - hazard run at the chosen depth, with one-dword reads among the live traffic and half of the entries held: held_cpl_beats_per_kcycle at least 1000. The depth is recorded with the synthesis run.
    * - R3
      - A held chunk pins its request's later chunks. Four 512-byte reads whose first chunks meet busy entries hold 4 entries and park the other 12, so pcie_cq_tready stays low and completions stop for every drive while only a quarter of the tracker waits on hazards.
      - high
      - Later chunks of a held request drop their beats and free their entries. The held entry keeps the rest of the request, and the decoder splits it again after the held chunk completes, ahead of new requests.
-     - hazard run whose held requests are reads of 256 bytes, 512 bytes and 2 KiB while the other drives run at full rate. Pipeline model of the read path (drop and re-split).
+     - hazard run, whose held requests include reads of 256 bytes, 512 bytes and 2 KiB on a busy entry of queue 0 while drives 1 to 15 read at full rate.
    * - R4
      - The AXI4-Lite port paths have 70 ps. axil_wdata arrives 900 ps after the cfg_clk edge and a core_clk register captures it at 1,000 ps, less 30 ps of uncertainty. Reads fail the same way.
      - high
      - AXI4-Lite address, data, strobe and response registers on cfg_clk at the east edge, which gives each port path 1,070 ps.
-     - sign-off timing of the func mode at SS (checks slack and sdc) on the axil\_ paths.
+     - sign-off checks slack and sdc on the axil\_ paths, func mode at SS.
    * - R5
      - PRP slot ownership rests on the command identifier alone. A disabled queue strands its slots until the pool is empty and every queue stalls. A bad CQE on queue 3 that names slot 12 of queue 9 frees the slot for reuse while drive 9 still reads it.
      - high
      - Each slot records its owner queue. A CQE frees a slot only on the owner's queue, a queue disable frees the queue's slots, and descriptors for a disabled queue are consumed and counted as errors.
-     - bench run with queue disable and re-enable in mid-traffic, and a CQE that names another queue's slot (STRAY_SLOT_COUNT).
+     - queues run (queue 3 disabled with commands outstanding and enabled again, in traffic). slots run (a CQE on queue 3 that names a slot of queue 0, counted in STRAY_SLOT_COUNT, and a disable of queue 4 that returns its slots to an empty pool).
    * - R6
      - Non-posted requests other than memory reads get no completion. An AtomicOp to the CQ region would be taken as a CQE and a FetchAdd elsewhere dropped, so the drive's completion timer expires.
      - high
      - The request type is decoded before the region. Only posted memory writes can be CQEs or be dropped. Every other non-posted request, and a read outside the SQ and PRP regions, completes with Unsupported Request.
-     - bench error run with AtomicOps, I/O and configuration requests, and reads of the CQ and unmapped regions, each expecting its Unsupported Request completion and UR_COUNT.
+     - errors run (AtomicOps, I/O, configuration and locked read requests, reads of the CQ and unmapped regions and across regions, each with its Unsupported Request completion and UR_COUNT).
    * - R7
      - One full queue stalls descriptors for all 16 drives for as long as one drive pauses, and a pause of about 1 ms for garbage collection is ordinary.
      - medium
      - desc_full[15:0] and desc_prp_empty outputs. The IOP keeps credits and does not offer a descriptor for a full queue or a list without a free slot. If it does, the builder stalls the stream until space is freed, as Interface states.
-     - bench run with one queue full and its drive paused while the others keep their rate. A directed violation shows the stall and its release.
+     - queues run. Drive 5 pauses until desc_full[5] rises, and the other queues still take at least 245 descriptors per 1,000 cycles. A descriptor for queue 5 then stalls the stream with desc_ready low until drive 5 resumes.
    * - R8
      - The scan chain rules contradict each other. About 150 cfg_clk flops against 1,200 or more per core_clk chain cannot make a single-clock chain within 10% of the others.
      - medium
      - 16 chains within 10%. One chain starts with the cfg_clk flops and continues into core_clk flops behind a DLLx1 lockup latch.
-     - scan shift simulation through every chain, and the CI check of the scan targets (chain count, lengths, lockup latch).
+     - scan shift simulation through all 16 chains, and the CI check of the placed design's scan targets (chain count, lengths, lockup latch).
    * - R9
      - Gated leaves lag free ones. Each buffer slot's gate drives 256 flops (118 fF, above any ICG's maximum load), so gated leaves sit 50 to 75 ps behind free ones, and the tree builder balances gated branches only coarsely.
      - medium
      - Every register group sits behind one gate stage, with ungated groups behind a gate held open, and the gate stage counts in the 350 ps insertion budget.
-     - clock insertion and skew script on the routed design at every corner and mode, and a trial clock tree on the first placement.
+     - clock insertion and skew script on the routed design, at each corner and in both modes. Trial clock tree on the first placement, which also reports the gate stages on each register's clock path.
    * - R10
      - A reset asserted asynchronously into synchronously reset flops clears some flops of a register one cycle before the others. The AXI4-Lite path can then give a one-cycle write strobe with address 0, or a doorbell can leave half cleared.
      - high
      - Each reset synchronizer synchronizes assertion as well as release (two plain flops, bypassed in test_mode). Its two edges are counted in the minimum reset lengths.
-     - bench reset run, each reset at its minimum length, alone and together, in each cycle of an AXI4-Lite transfer and of a doorbell. Four-state simulation with no unknown control output after reset.
+     - reset_sweep run (core reset, cfg reset and both, at their minimum lengths, starting in each cycle of an AXI4-Lite write and read). core_reset run (minimum length with a CQE write and an AXI4-Lite write open). Four-state simulation with no unknown control output after reset.
    * - R11
      - A command without a PRP list can free another command's list on the same queue, because the CID's slot field always holds some code.
      - high
      - The CID is {list, slot, iop_tag}, and the monitor releases a slot only when the list flag is set.
-     - bench run that mixes commands with and without lists on one queue, with CQEs for the list-less commands arriving while the lists are still read.
+     - slots run. With the pool exhausted, a command without a list on queue 1 completes, and then a CQE on queue 1 with the list flag clear names a slot that queue 1 owns. desc_prp_empty must stay high.
    * - R12
      - A core reset inside a PCIe packet leaves the engine and the controller out of step. The engine takes the rest of a request as a new one, and the controller waits for the end of a completion that will not come.
      - high
      - The first-beat flag in tuser starts every request, and beats are discarded until it is seen. The PCIe controller discards a completion that was cut short.
-     - bench reset run with core_rst_n asserted in mid-request on pcie_cq and in mid-completion on pcie_cc.
+     - core_reset run. core_rst_n is asserted for its minimum length after the first beat of a three-beat CQE write, whose other beats then arrive without the first-beat flag and must be discarded, and a read follows at once. The discard of a cut completion is the controller's duty, and the testbench's pcie_cc checker discards one in the same way.

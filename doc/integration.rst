@@ -33,7 +33,7 @@ Stack and supply
 
 The chip must use the same derived stack, made by the same script from the installed kit: the technology LEF, the router layer lists, the extraction rules and the layer map without M8, M9, V7 and V8. The kit's DRC and LVS decks apply unchanged.
 
-Supply enters from bumps on M7. The block expects 16 um pads on a 50 um pitch for each rail, with the VDD and VSS arrays offset by 25 um in both directions, and its M7 straps are placed so that each pad lands on straps of its own net. The chip's bump array must therefore line up with the block's M7 supply pins in the LEF abstract, and the block's IR analysis takes its feed points on the straps under each pad.
+Supply enters from bumps on M7. The block expects 16 um pads on a 50 um pitch for each rail, with the VDD and VSS arrays offset by 25 um in both directions and centred on the block, and its M7 straps run under the centre of each bump column of their rail. The chip's bump array must therefore line up with the block's M7 supply pins in the LEF abstract, and the block's IR analysis takes its feed points on the straps under each pad.
 
 The static drop limit of 3% on each rail is shared between the chip and the block, because their drops add. Until the chip gives the block a share, the block holds the whole 3%. The chip team sets the share as 3% less the drop that its own analysis finds between its supply and the block's M7 feed points. The block then tightens its IR limit to that share and is signed off again.
 

@@ -3,7 +3,7 @@ Specification
 
 The NVMe initiator queue engine keeps the submission queues, PRP lists and completion queues of one HBA in eight SRAM macros, which the HBA exposes to the drives as a 64 KiB PCIe BAR. The I/O processor (IOP) hands the engine command descriptors. The engine builds each submission queue entry (SQE) and its PRP list in SRAM and rings the drive's SQ tail doorbell. Up to 16 drives behind the switch fetch SQEs and PRP lists with peer reads, which the engine answers with completions, and the drives post their completion queue entries (CQEs) back into the BAR. The engine checks each CQE's phase tag, frees the submission slot and the PRP list, forwards the CQE to the IOP and rings the CQ head doorbell. Queue q of the engine belongs to drive q.
 
-The block is hardened flat as one level, ``nqe`` (top module ``nqe``), on the ASAP7 kit with M8, M9, V7 and V8 removed. At about 50,000 cells and eight macros a flat run takes a few hours, and a partition would add abstracts and flat timing without a need for either. The ports, registers and the outcome of every request are specified in Interface. This document gives the structure behind them and derives the main sizes and margins.
+The block is hardened flat as one level, ``nqe`` (top module ``nqe``), on the ASAP7 kit with M8, M9, V7 and V8 removed. At about 50,000 cells and eight macros a flat run takes a few hours, and a partition would add abstracts and flat timing without a need for either. The ports, registers and the outcome of each request are specified in Interface.
 
 Targets
 -------
@@ -30,17 +30,17 @@ Targets
    * - static IR drop
      - at most 3% of the supply on each rail
    * - completion rate
-     - one completion beat per cycle (cpl_beats_per_kcycle = 1000)
+     - one completion beat per cycle (cpl_beats_per_kcycle at least 1000)
    * - SQE rate
-     - one SQE every four cycles (sqe_per_kcycle = 250)
+     - one SQE every four cycles (sqe_per_kcycle at least 250)
    * - rate with held reads
-     - one completion beat per cycle while half of the tracker's entries wait on hazards (held_cpl_beats_per_kcycle = 1000)
+     - one completion beat per cycle while half of the tracker's entries wait on hazards (held_cpl_beats_per_kcycle at least 1000)
    * - read latency
-     - first completion beat within 8 cycles of the request (read_latency_cycles)
+     - first completion beat within 8 cycles of the request (read_latency_cycles at most 8)
    * - size
      - about 50,000 cells at TRACKER_DEPTH = 16
 
-The four rate figures are printed by the testbench. cpl_beats_per_kcycle and sqe_per_kcycle come from the workload run, which measures a window of at least 4,000 cycles after the pipeline has filled. In that window the completion sink never stalls pcie_cc and the IOP offers a descriptor in every cycle, and both figures count the same window. held_cpl_beats_per_kcycle comes from the hazard run, with half of the tracker's entries held, and read_latency_cycles from the latency run only.
+The testbench prints these four figures. cpl_beats_per_kcycle and sqe_per_kcycle come from the workload run, which measures a window of at least 4,000 cycles after the pipeline has filled. In that window the completion sink does not stall pcie_cc and the IOP offers a descriptor in each cycle, and both figures count the same window. held_cpl_beats_per_kcycle comes from the hazard run, with half of the tracker's entries held, and read_latency_cycles from the latency run only.
 
 Clocks, resets and modes
 ------------------------
@@ -58,20 +58,20 @@ Clocks
    * - core_clk
      - 1.0 ns
      - port at the southwest corner
-     - every unit but the AXI4-Lite side of nqe_regs, and all eight macros
+     - all units but nqe_regs_axil, and all eight macros
    * - cfg_clk
      - 2.0 ns
      - port beside core_clk, divided from the same root outside the block, rising edges aligned with core_clk
-     - the AXI4-Lite handshake and its address, data, strobe and response registers in nqe_regs (about 150 flops)
+     - nqe_regs_axil (about 150 flops)
 
-Every cfg_clk edge coincides with a core_clk edge, so a path from one clock to the other is captured 1.0 ns after its launch and is timed as an ordinary single-cycle path. No synchronizer is used between them. The two trees are balanced against each other, because any offset between them counts against both setup and hold of these paths (see Clock plan).
+A cfg_clk edge always coincides with a core_clk edge, so a path from one clock to the other is captured 1.0 ns after its launch and is timed as an ordinary single-cycle path. No synchronizer is used between them. The two trees are balanced against each other, because any offset between them counts against both setup and hold of these paths (see Clock plan).
 
 Resets
 ~~~~~~
 
-Each domain has an active-low reset port, core_rst_n and cfg_rst_n. An nqe_reset_sync samples the port with two plain flops of the domain's clock and gives the domain an active-high reset that every other flop takes synchronously, because no ASAP7 scan flop has an asynchronous reset. Assertion is synchronized as well as release. An assertion that reached synchronously reset flops directly would clear some flops of a register in one cycle and the rest in the next, which can give a one-cycle strobe with address 0 on the AXI4-Lite path or a half-cleared doorbell.
+Each domain has an active-low reset port, core_rst_n and cfg_rst_n. An nqe_reset_sync samples the port with two plain flops of the domain's clock and gives the domain an active-high reset that the other flops take synchronously, because no ASAP7 scan flop has an asynchronous reset. Assertion is synchronized as well as release. An assertion that reached synchronously reset flops directly would clear some flops of a register in one cycle and the rest in the next, which can give a one-cycle strobe with address 0 on the AXI4-Lite path or a half-cleared doorbell.
 
-Every clock gate is held open while its domain is in reset, so that the reset reaches gated registers. The tracker's data buffer has no reset, but the valid and landed flags that guard it do. With test_mode high the synchronizer is bypassed and the port drives the domain's reset directly, which keeps the reset controllable in scan. The synchronizer flops are not scanned.
+A clock gate is held open while its domain is in reset (its enable is ORed with the reset), so that the reset reaches gated registers. The tracker's data buffer has no reset, but the valid and landed flags that guard it do. With test_mode high the synchronizer is bypassed and the port drives the domain's reset directly, which keeps the reset controllable in scan.
 
 The synchronized reset rises two edges after the port falls and falls two edges after the port rises, so it lasts as many edges as the port was seen low. A port transition inside a flop's setup and hold window can be seen at either of two edges, so a port held low for N cycles gives at least N - 1 edges of reset. The minimum low times in Interface (section Clocks and resets) follow from what each reset must clear:
 
@@ -85,11 +85,11 @@ The synchronized reset rises two edges after the port falls and falls two edges 
    * - core_rst_n
      - 4 core_clk cycles
      - 3 core_clk edges
-     - One edge clears every core_clk register. The cfg_clk side of the register interface must see the core reset at one of its own edges to abort the transfer in progress, and cfg_clk edges fall on every other core_clk edge, so two edges are needed.
+     - One edge clears the core_clk registers. nqe_regs_axil must see the core reset at a cfg_clk edge to abort the transfer in progress, and cfg_clk edges fall on every other core_clk edge, so two edges are needed.
    * - cfg_rst_n
      - 4 cfg_clk cycles
      - 3 cfg_clk edges (6 core_clk edges)
-     - One edge clears the cfg_clk registers. The core_clk side must see the cfg reset and return its half of the handshake to idle before the cfg side leaves reset, which takes two core_clk edges, one cfg_clk cycle.
+     - One edge clears the cfg_clk registers. nqe_regs must see the request fall and drop its acknowledge before the cfg side leaves reset, which takes two core_clk edges, one cfg_clk cycle.
 
 Either reset may be asserted alone, or both in any order and overlap, with the effects that Interface lists. After core reset the CQ monitor writes zero to all 512 CQ entries, because the macros are not reset and a stale entry could carry the phase tag that the monitor expects first. It writes both CQ banks at once, so the sweep takes 256 cycles, and pcie_cq_tready stays low until it ends. A core reset during the sweep starts it again. The sweep therefore sets the time from the release of core_rst_n to the first accepted completer request, not the minimum low time. The testbench applies each reset at its minimum length, alone and with the other, from a random state and in each cycle of a transfer between the clocks.
 
@@ -119,12 +119,12 @@ The design is fully scanned through 16 chains (scan_in[15:0] to scan_out[15:0]),
 
 The cfg_clk flops are too few for a chain of their own. One chain therefore starts with them and continues into core_clk flops behind a lockup latch (DLLx1_ASAP7_75t_R, clocked by cfg_clk and transparent while it is low). The latch holds the last cfg_clk bit for half a shift cycle, which covers the skew between the two trees when both carry the shift clock. Reset synchronizer flops are not scanned, and no chain ends on one.
 
-Clock gates are ICGx1_ASAP7_75t_R cells behind nqe_clock_gate, with the test enable (SE) on scan_en, so every gate is open during shift. Every register group sits behind one gate stage. A group without an enable sits behind a gate whose enable is tied high, so that gated and free leaves have the same depth (see Clock plan).
+Clock gates are ICGx1_ASAP7_75t_R cells behind nqe_clock_gate, with the test enable (SE) on scan_en, so that all gates are open during shift. Each register group sits behind one gate stage. A group without an enable sits behind a gate whose enable is tied high, so that gated and free leaves have the same depth (see Clock plan).
 
 BAR map and banks
 -----------------
 
-The BAR map and the handling of each request type are given in Interface (section Completer request). The request type is decoded before the region, so only posted memory writes can become CQEs or be dropped, and every other non-posted request completes.
+The BAR map and the handling of each request type are given in Interface (section Completer request). The request type is decoded before the region, so only posted memory writes can become CQEs or be dropped, and each non-posted request gets a completion.
 
 Each region is word-interleaved over its macros, so that consecutive beats of one read fall in different banks. Words are 32 bytes in the SQ and PRP regions, the width of a completion beat, and 16 bytes (one CQE) in the CQ region.
 
@@ -188,7 +188,10 @@ Units
      - merging of SQ tail and CQ head doorbells, requester request output register
      -
    * - nqe_regs
-     - AXI4-Lite handshake and port registers on cfg_clk, configuration, counters and status on core_clk
+     - configuration, counters and status on core_clk, and the core_clk half of the register handshake
+     -
+   * - nqe_regs_axil
+     - AXI4-Lite handshake with its address, data, strobe and response registers on cfg_clk
      -
    * - nqe_sram_256x256, nqe_sram_256x128, nqe_clock_gate, nqe_reset_sync
      - wrappers of the macros, the ICG cells and the reset synchronizers
@@ -249,21 +252,23 @@ TRACKER_DEPTH is 16 as planned, which leaves eight live entries with eight held.
 Completion start rule
 ~~~~~~~~~~~~~~~~~~~~~
 
-The output register takes beat j (from 0) of a chunk at edge T + j, and the beat must be in its slot by the edge before. A chunk may therefore start at edge T only if every beat j was granted by edge T + j - 5. Its beats then leave on consecutive edges and pcie_cc_tvalid never drops inside a completion. For example, a two-beat chunk whose beat 0 is granted at edge 2 and whose beat 1 loses its bank to a builder write and is granted at edge 4 starts at edge 8, not at edge 7.
+The output register takes beat j (from 0) of a chunk at edge T + j, and the beat must be in its slot by the edge before. A chunk may therefore start at edge T only if each beat j was granted by edge T + j - 5. Its beats then leave on consecutive edges, and pcie_cc_tvalid stays high inside a completion. For example, a two-beat chunk whose beat 0 is granted at edge 2 and whose beat 1 loses its bank to a builder write and is granted at edge 4 starts at edge 8, not at edge 7.
 
-Each buffer slot has a landed flag, which the grant of its beat clears and the landing sets. A landing that belongs to a grant dropped since (see Hazards) is discarded, so a re-granted slot never carries a stale word. While the oldest chunk cannot start, the generator takes the oldest one that can, among chunks whose earlier chunks of the same request have completed.
+Each buffer slot has a landed flag, which the grant of its beat clears and the landing sets. A landing that belongs to a grant dropped since (see Hazards) is discarded, so that a re-granted slot cannot carry a stale word. While the oldest chunk cannot start, the generator takes the oldest one that can, among chunks that are next in address order within their request. In terms of the last beat (n - 1) of an n-beat chunk, which is granted after the others, the rule is that it was granted by edge T + n - 6.
 
 Grant and bank arbitration
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-One read beat is granted per cycle among all entries, oldest first, into a bank that the builder is not writing in that cycle. The grant and the hazard check on the addressed entry resolve in the same cycle. In a conflict between a builder write and a read in one bank, the write goes first, unless a read lost in that bank at the previous conflict. A write accepted in a cycle and a read granted in the same cycle reach the bank control registers on the same edge and never name the same bank, and the accesses of one bank reach the macro in the order in which they were accepted or granted.
+One read beat is granted per cycle among all entries, oldest first, into a bank that the builder is not writing in that cycle. The grant and the hazard check on the addressed entry resolve in the same cycle. In a conflict between a builder write and a read in one bank, the write goes first, unless a read lost in that bank at the previous conflict. Each bank has a read-first flag for this. A builder write to a bank for which a read is waiting sets the flag, and the next builder write to that bank is refused once and clears it. The refusal comes from the flag alone, because the builder's accept must not depend on the grant logic, so it also happens when no read wants the bank in that cycle. In the refused cycle the oldest read of that bank takes the grant. A write accepted in a cycle and a read granted in the same cycle reach the bank control registers on the same edge and cannot name the same bank, and the accesses of one bank reach the macro in the order in which they were accepted or granted.
 
-One grant per cycle against one beat out per cycle leaves no spare read bandwidth. A cycle without a grant in a saturated workload is a beat lost for good, so the grant must find an eligible beat in every cycle. The interleaving spreads the live chunks' next beats over six banks, of which the builder takes at most one per cycle.
+One grant per cycle against one beat out per cycle leaves no spare read bandwidth. A cycle without a grant in a saturated workload is a beat lost for good, so the grant must find an eligible beat in each cycle. The interleaving spreads the live chunks' next beats over six banks, of which the builder takes at most one per cycle.
 
 Hazards and held requests
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The builder marks an SQ entry or a PRP slot busy from the edge that takes beat 0 of its descriptor until its last word write is accepted. With at most two commands in flight the busy set has at most four members. In the grant cycle each entry compares the SQ entry or PRP slot of its next beat with them. A chunk whose next beat is busy is held. It drops the beats it has been granted, clears their landed flags, and reads all of them again once the entry has left the busy set. Every read of an entry is ordered before or after every write of it by the bank order above, so each chunk returns each SQE and each PRP list wholly old or wholly new.
+The builder marks an SQ entry or a PRP slot busy from the edge that takes beat 0 of its descriptor until its last word write is accepted. With at most two commands in flight the busy set has at most four members. In the grant cycle each entry compares them with the PRP slot of its chunk, or with the SQ entries of its next beat and of its last beat. Checking the last beat's entry as well keeps a chunk from reading one SQE while the next one in the same block is being written. A chunk that meets a busy member is held. It drops the beats it has been granted, and the read pipeline kills their landings. Once the member has left the busy set, the chunk reads all of its beats again.
+
+A member becomes visible before the first write of its entry is accepted, and the accesses of a bank keep their order. A beat granted before then reads the old word, and a chunk that meets the member reads its beats again after the last write. Each chunk therefore returns each SQE and each PRP list wholly old or wholly new.
 
 The later chunks of a held request drop their beats and free their entries, and the decoder stops splitting that request. The held entry keeps the rest of the request (next address and remaining length). When the held chunk has completed, the decoder splits the rest again, ahead of new requests. A held request therefore costs one entry, however long it is.
 
@@ -274,14 +279,16 @@ The descriptor format, the fields that the builder changes and the outcome of ea
 
 The builder takes at most one descriptor every four cycles. A descriptor of up to four beats is therefore taken at full rate, and longer ones take one cycle a beat. The builder can take beat 0 of the next descriptor while the words of the previous command still wait for their banks, so two commands are in flight at most. An entry or slot joins the busy set on the edge that takes beat 0 of its descriptor, so it is visible in the next cycle, and no write of it is accepted before then. It leaves the busy set after the cycle in which its last word write is accepted. The SQ tail doorbell is requested after that same cycle, so a drive that reads after the doorbell reads the new words.
 
-PRP slots are allocated on beat 0 of a descriptor with the list flag set, because the slot number is part of the CID in the first word. Each slot records its owner queue (128 x 4 bits). A slot is freed by a forwarded CQE on its owner's queue whose CID has the list flag set, or by the disable of its owner queue. A CQE on another queue that names the slot leaves it in use and is counted. A slot that a command in progress holds when its queue is disabled is freed when that command's last word is written.
+PRP slots are allocated on beat 0 of a descriptor with the list flag set, because the slot number is part of the CID in the first word. Each slot records its owner queue (128 x 4 bits). A slot is freed by a forwarded CQE on its owner's queue whose CID has the list flag set, or by the disable of its owner queue. A CQE on another queue that names the slot leaves it in use and is counted, and so does a CQE that names the slot of a command still in flight. Disabling a queue frees all its slots in one cycle, including one that a command in progress is still filling. That command's remaining words are written ahead of any word of a later command that takes the slot, because the builder writes its words in order, so the later list is left intact. The cancelled command advances no tail and rings no doorbell.
 
-The per-queue tail and the head that the CQ monitor returns give the full flags (a queue holds at most 31 commands). desc_full[q] and desc_prp_empty are registered outputs. The IOP keeps its own credits from them, as an NVMe host does. A descriptor for a full queue, or one that needs a list while the pool is empty, stalls the descriptor stream until space is freed.
+The per-queue tail and the head that the CQ monitor returns give the full flags (a queue holds at most 31 commands). desc_full[q] and desc_prp_empty are registered outputs, from which the IOP keeps credits as an NVMe host does. A descriptor for a full queue, or one that needs a list while the pool is empty, stalls the descriptor stream until space is freed.
+
+desc_ready is a register, because desc_ready cannot depend on desc_data in the same cycle (see Port budgets). While no queue is full, the pool has a free slot and no disable is being processed, it predicts that any descriptor can be taken and stays high across descriptor boundaries. Otherwise it falls after each descriptor's last beat, and the builder looks at the next beat 0 for one cycle before it takes it. This costs one cycle for each descriptor while a queue is full, which the four-cycle pacing absorbs for descriptors of up to three beats.
 
 Completion queue monitor
 ------------------------
 
-The monitor owns both CQ macros. After a core reset it clears all 512 entries in 256 cycles, and when a queue is enabled it clears that queue's 32 entries in 16 cycles. It holds pcie_cq_tready low through the inbound decoder meanwhile. It takes a CQE write in every cycle, and its own reads and sweep writes yield to it.
+The monitor owns both CQ macros. After a core reset it clears all 512 entries in 256 cycles, and when a queue is enabled it clears that queue's 32 entries in 16 cycles. It holds pcie_cq_tready low through the inbound decoder meanwhile. It can take a CQE write in any cycle, because its reads and sweep writes yield to it.
 
 Each queue has a pending flag that a CQE write sets. The monitor serves pending queues in round-robin order. It reads the head entry, and if the phase tag matches the expected phase, it forwards the CQE on the cqe port, advances the head, inverts the expected phase at the wrap from 31 to 0, and reads the next entry. A mismatch clears the flag until the next CQE write to the queue. A write in the same cycle as the read, or later, sets the flag again, so no CQE is missed.
 
@@ -292,12 +299,12 @@ nqe_doorbell keeps one waiting SQ tail doorbell and one waiting CQ head doorbell
 Register interface
 ------------------
 
-The configuration, counters and status registers are in the core_clk domain. The cfg_clk side of nqe_regs holds the AXI4-Lite handshake and its address, data, strobe and response registers at the east edge. An access crosses to core_clk by a request and acknowledge handshake whose paths are the single-cycle paths of Clocks, and the response returns the same way. A cfg reset alone aborts the transfer in progress and keeps the configuration. Each side sees the other's reset and returns to idle, in every cycle of a transfer. The register map is given in Interface (section AXI4-Lite).
+The configuration, counters and status registers are in the core_clk domain. nqe_regs_axil holds the AXI4-Lite handshake and its address, data, strobe and response registers on cfg_clk at the east edge. It serves one access at a time, a waiting write ahead of a waiting read, and passes it to nqe_regs by a four-phase handshake over the single-cycle paths of Clocks. It raises a request with the address and data. nqe_regs performs the access in the first core_clk cycle that sees the request and raises its acknowledge with the response one cycle later, and both fall in turn. A core reset ends the access with SLVERR (reads return 0). A cfg reset alone abandons the transfer and keeps the configuration, and nqe_regs drops its acknowledge when the request falls. The register map is given in Interface (section AXI4-Lite).
 
 Port budgets
 ------------
 
-Sign-off counts port budgets from the mean clock arrival at the registers, and holds the registers on port paths near that mean. Every port is registered, in and out. A path from an input to an output would have 1,000 - 2 x 400 - 30 = 170 ps on the PCIe streams and no time at all on the IOP streams.
+Port budgets count from the mean clock arrival at the registers, and the registers on port paths must be clocked near that mean. Inputs are captured in registers and outputs are driven from registers, with no path from an input port to an output port in the same cycle. Such a path would have 1,000 - 2 x 400 - 30 = 170 ps on the PCIe streams and no time at all on the IOP streams.
 
 .. list-table::
    :header-rows: 1
@@ -318,7 +325,7 @@ Sign-off counts port budgets from the mean clock arrival at the registers, and h
      - cfg_clk
      - 900 ps
      - 2,000 - 900 - 30 = 1,070 ps
-   * - every port, shift mode
+   * - all ports, shift mode
      - shift clock
      - 3.0 ns
      - 10,000 - 3,000 - 30 = 6,970 ps
@@ -363,7 +370,7 @@ The macro band starts 52 um above the south edge of the core, and 52 + 84 + 71 =
 Macros
 ~~~~~~
 
-Every macro pin is on the left edge of the macro in its own frame, on M4, with the read data (rd_out) in the lower 37 um and the write data, address and controls above it. The macros stand in facing pairs with a channel of 16 um between their pin edges. From west to east: the CQ pair, SQ0 and SQ1, SQ2 and SQ3, PRP0 and PRP1.
+All macro pins are on the left edge of the macro in its LEF, on M4, with the read data (rd_out) in the lower 37 um and the write data, address and controls above it. The macros stand in facing pairs with a channel of 16 um between their pin edges. From west to east: the CQ pair, SQ0 and SQ1, SQ2 and SQ3, PRP0 and PRP1.
 
 .. list-table::
    :header-rows: 1
@@ -384,9 +391,9 @@ Every macro pin is on the left edge of the macro in its own frame, on M4, with t
      - north, to the tracker
      - south, from the builder and the bank control
 
-Read data thus reaches the tracker through the channels and never crosses a macro, which leaves M5 to M7 over the macros to the power grid and a few north-south control nets. The gaps at the band's ends and between the backs of pairs are about 3 um and hold no cells.
+Read data thus reaches the tracker through the channels without crossing a macro, which leaves M5 to M7 over the macros to the power grid and a few north-south control nets. The gaps at the band's ends and between the backs of pairs are about 3 um and hold no cells.
 
-The channel width comes from its routing and its cells. Across the busiest cut of an SQ or PRP channel run about 280 nets: 256 bits of read data after the first mux stage, or the 256-bit write word and the two banks' address and controls. M3, M5 and M7 give 27.8 + 20.8 + 15.6 = 64 vertical tracks per um. With half of them left after the straps and the pin access of 523 pins along each macro edge, the nets need about 9 um. The channel also holds about 3,200 cells: the bank control registers, the first mux stage, and about five hold buffers for each of the 532 macro inputs, because the macros need about 50 ps of hold at every corner. At 0.1 um2 each and 40% density that is another 10 um over the 84 um length. The two needs share the channel's area, and 16 um leaves room for both. The CQ channel carries 2 x 128 bits each way and takes the same width.
+The channel width comes from its routing and its cells. Across the busiest cut of an SQ or PRP channel run about 280 nets: 256 bits of read data after the first mux stage, or the 256-bit write word and the two banks' address and controls. M3, M5 and M7 give 27.8 + 20.8 + 15.6 = 64 vertical tracks per um. With half of them left after the straps and the pin access of 523 pins along each macro edge, the nets need about 9 um. The channel also holds about 3,200 cells: the bank control registers, the first mux stage, and about five hold buffers for each of the 532 macro inputs, because the macros need about 50 ps of hold at each corner. At 0.1 um2 each and 40% density that is another 10 um over the 84 um length. The two needs share the channel's area, and 16 um leaves room for both. The CQ channel carries 2 x 128 bits each way and takes the same width.
 
 Pins
 ~~~~
@@ -418,18 +425,18 @@ The north edge is the densest, at one pin per 0.4 um, or one per eight M5 tracks
 Power grid
 ----------
 
-The standard cell rails are on M1 and M2. Straps run on M5 (vertical) and M6 (horizontal), and the top straps on M7, which the supply reaches from bumps. The bumps are 16 um pads on a 50 um pitch for each rail, with the VDD and VSS arrays offset by 25 um in both directions, so about 24 bumps of each rail stand over a 310 x 207 um core. The M7 straps are placed so that each pad lands on straps of its own net, and these feed points are given to the IR analysis. The macros' M4 supply pins are joined by M5 straps over each macro.
+The standard cell rails are on M1 and M2. Straps run on M5 (vertical, 5.4 um pitch) and M6 (horizontal, 5.4 um pitch), and the top straps on M7 (vertical), which the supply reaches from bumps. The bumps are 16 um pads on a 50 um pitch for each rail, with the VDD and VSS arrays offset by 25 um in both directions and centred on the die, so about 25 bumps of each rail stand over a 310 x 207 um core. The M7 straps alternate between VDD and VSS every 5 um and are aligned so that a strap of each rail runs under the centre of each bump column of that rail. Each M7 strap of a bump's net under the pad is a feed point every 4 um along the pad, and these feed points are given to the IR analysis. The M5 straps of the core grid cross each macro and drop onto its M4 supply rails.
 
 For IR, each 256x256 macro draws 4 mW and each 256x128 macro 2.5 mW, 29 mW in all. The logic's power comes from the workload run's activity.
 
-The static drop must stay within 3% on each rail. The drops of the chip's grid and of the block's add up, so the limit is shared between the levels. The whole 3% belongs to this level until chip integration gives it a share. The chip team sets the share from its own analysis, as 3% less the drop that it finds between its supply and the block's M7 feed points, and the block then tightens its IR limit in its sign-off configuration to that share.
+The static drop must stay within 3% on each rail. The drops of the chip's grid and of the block's add up, so the limit is shared between the levels. The whole 3% belongs to this level until chip integration gives it a share. The chip team sets the share from its analysis, as 3% less the drop that it finds between its supply and the block's M7 feed points, and the block then tightens its IR limit in its sign-off configuration to that share.
 
 Clock plan
 ----------
 
 Both clocks enter at the southwest corner, beside the IOP's clock root. Most flops, the macros and the PCIe pins lie toward the northeast, and the farthest port flops are about 310 + 207 = 517 um of Manhattan distance from the entry.
 
-The core_clk tree starts with a trunk on M6 and M7 with a non-default rule, from the corner to the centroid of the tracker, and the tree is built below it. The macros' clock pins are leaves of the register tree like flops. Every register group sits behind one gate stage, and the gate stage counts in the insertion budget. At TRACKER_DEPTH = 16 the buffer has 64 gates, each driving 256 flops through a leaf tree of its own, because 256 flops are far above any ICG's maximum load.
+The core_clk tree starts with a trunk on M6 and M7 with a non-default rule, from the corner to the centroid of the tracker, and the tree is built below it. The macros' clock pins are taken off the net while the tree is built and then joined to the nearest leaf, so that each macro is clocked with the registers around it and not by a macro tree of its own. Each register group sits behind one gate stage, and the gate stage counts in the insertion budget. At TRACKER_DEPTH = 16 the buffer has 64 gates, and each drives 256 flops through a separate leaf tree, because 256 flops (about 118 fF) are far above any ICG's maximum load.
 
 .. list-table::
    :header-rows: 1
@@ -456,12 +463,12 @@ The core_clk tree starts with a trunk on M6 and M7 with a non-default rule, from
      - about 520 um
      - 350 ps
 
-The cfg_clk tree reaches about 150 flops at the east edge and is balanced to the mean insertion of core_clk, so that both clocks meet the 80 ps skew target together. The trial tree on the first placement checks each share. The clock insertion and skew script measures both trees on the routed design, at every corner and in both modes.
+The cfg_clk tree reaches about 150 flops at the east edge and is balanced to the mean insertion of core_clk, so that both clocks meet the 80 ps skew target together. The trial tree on the first placement checks each share. The clock insertion and skew script measures both trees on the routed design, at each corner and in both modes.
 
 Derived stack
 -------------
 
-A script makes the seven-metal platform at build time from the installed kit. It removes M8, M9, V7 and V8 from the technology LEF, the track and router layer lists, the extraction rules and the KLayout layer map, and writes the results under build/. The flow, the extraction and the sign-off configuration use only these files, and the kit's DRC and LVS decks apply unchanged. A second script confirms that the final GDS has no shape on M8, M9, V7 or V8, by the kit's layer numbers.
+A script makes the seven-metal platform at build time from the installed kit. It removes M8, M9, V7 and V8, with V9 and the pad layer that only M9 reaches, from the technology LEF, the track and router layer lists, the extraction rules and the KLayout layer map, and writes the results under build/. The flow, the extraction and the sign-off configuration use only these files, and the kit's DRC and LVS decks apply unchanged. A second script confirms that the final GDS has no shape on M8, M9, V7 or V8, by the kit's layer numbers.
 
 Known risks
 -----------
@@ -469,5 +476,6 @@ Known risks
 - The completion mux gathers 256-bit read data from six macros spread over about 250 um into one register, in the cycle after the macros' 240 ps clock to output.
 - The corner entry must reach the far port flops and macros within 350 ps of insertion and 80 ps of skew, over two clocks that must also be balanced against each other.
 - One grant per cycle against one beat out per cycle leaves no spare read bandwidth.
+- Under a saturated read load most SQ banks have a waiting read when the builder writes them, so the read-first flag is set after nearly every SQE word and the next write to that bank is refused once. An SQE word then costs about two write cycles, and the four-cycle command pacing has little margin left for list words. The workload run measures the outcome (sqe_per_kcycle).
 - M5 to M7 carry both the only upper power grid and the nets that cross the macros.
-- The macro inputs need about 50 ps of hold at every corner, and the macros' views are typical only, so figures that rest on them are estimates.
+- The macro inputs need about 50 ps of hold at each corner, and the macros' views are typical only, so figures that rest on them are estimates.
