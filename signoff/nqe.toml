@@ -78,3 +78,31 @@ reason = "test_mode selects the reset ports around their synchronizers, so the t
 what = "latch"
 names = ["scan_lockup"]
 reason = "DLLx1 lockup latch between the cfg_clk flops and the core_clk flops of the mixed scan chain"
+
+[[allow]]
+what = "constant_output"
+names = ["pcie_rq_tdata[0]", "pcie_rq_tdata[1]"]
+reason = "a doorbell register address is dword aligned, so the interface fixes bits [1:0] of a doorbell write at zero"
+
+[[allow]]
+what = "constant_output"
+names = [
+    "pcie_rq_tdata[69]", "pcie_rq_tdata[70]", "pcie_rq_tdata[71]", "pcie_rq_tdata[72]", "pcie_rq_tdata[73]", "pcie_rq_tdata[74]",
+    "pcie_rq_tdata[75]", "pcie_rq_tdata[76]", "pcie_rq_tdata[77]", "pcie_rq_tdata[78]", "pcie_rq_tdata[79]", "pcie_rq_tdata[80]",
+    "pcie_rq_tdata[81]", "pcie_rq_tdata[82]", "pcie_rq_tdata[83]", "pcie_rq_tdata[84]", "pcie_rq_tdata[85]", "pcie_rq_tdata[86]",
+    "pcie_rq_tdata[87]", "pcie_rq_tdata[88]", "pcie_rq_tdata[89]", "pcie_rq_tdata[90]", "pcie_rq_tdata[91]", "pcie_rq_tdata[92]",
+    "pcie_rq_tdata[93]", "pcie_rq_tdata[94]", "pcie_rq_tdata[95]",
+]
+reason = "the doorbell value in bits [95:64] is a queue index from 0 to 31, so the interface fixes its upper 27 bits at zero"
+
+[[allow]]
+what = "constant_output"
+names = [
+    "pcie_rq_tdata[96]", "pcie_rq_tdata[97]", "pcie_rq_tdata[98]", "pcie_rq_tdata[99]", "pcie_rq_tdata[100]", "pcie_rq_tdata[101]",
+    "pcie_rq_tdata[102]", "pcie_rq_tdata[103]", "pcie_rq_tdata[104]", "pcie_rq_tdata[105]", "pcie_rq_tdata[106]", "pcie_rq_tdata[107]",
+    "pcie_rq_tdata[108]", "pcie_rq_tdata[109]", "pcie_rq_tdata[110]", "pcie_rq_tdata[111]", "pcie_rq_tdata[112]", "pcie_rq_tdata[113]",
+    "pcie_rq_tdata[114]", "pcie_rq_tdata[115]", "pcie_rq_tdata[116]", "pcie_rq_tdata[117]", "pcie_rq_tdata[118]", "pcie_rq_tdata[119]",
+    "pcie_rq_tdata[120]", "pcie_rq_tdata[121]", "pcie_rq_tdata[122]", "pcie_rq_tdata[123]", "pcie_rq_tdata[124]", "pcie_rq_tdata[125]",
+    "pcie_rq_tdata[126]", "pcie_rq_tdata[127]",
+]
+reason = "the interface fixes the fourth dword of a doorbell write (bits [127:96]) at zero"
