@@ -71,6 +71,16 @@ package nqe_model_pkg;
     endfunction
   endclass
 
+  // queues live in objects and are changed through a local handle, because Verilator
+  // loses pushes to an element of an unpacked array of queues inside a loop
+  class version_chain;
+    unit_version items [$];
+  endclass
+
+  class command_list;
+    command_record items [$];
+  endclass
+
   class chunk_expect;
     bit ur;
     int first_dword;
@@ -118,7 +128,7 @@ package nqe_model_pkg;
     command_record slot_command [128];
     longint slot_release_time [128];
     command_record commands [$];
-    command_record uncommitted [16][$];
+    command_list uncommitted [16];
     command_record unbound [$];
     int next_command;
 
@@ -131,11 +141,12 @@ package nqe_model_pkg;
     bit [127:0] cq_mem [512];
     int cq_head [16];
     bit cq_phase [16];
-    int cq_heads_pending [16][$];
+    int cq_forward_count [16];
+    int cq_rung_count [16];
     longint forwarded;
 
     // memory image
-    unit_version history [UNITS][$];
+    version_chain history [UNITS];
     bit [31:0] orig [UNITS][32];
     bit orig_known [UNITS][32];
 
@@ -148,11 +159,20 @@ package nqe_model_pkg;
       request_serial = 0;
       next_command = 0;
       forwarded = 0;
+      for (int q = 0; q < 16; q++) begin
+        uncommitted[q] = new();
+        cq_forward_count[q] = 0;
+        cq_rung_count[q] = 0;
+      end
       for (int u = 0; u < UNITS; u++) begin
-        unit_version v = new(-1);
+        unit_version v;
+        version_chain h;
+        v = new(-1);
         v.complete = 1;
         v.commit = -1;
-        history[u].push_back(v);
+        h = new();
+        h.items.push_back(v);
+        history[u] = h;
         for (int k = 0; k < 32; k++) begin
           orig[u][k] = 0;
           orig_known[u][k] = 0;
@@ -182,12 +202,16 @@ package nqe_model_pkg;
         sq_tail[q] = 0;
         cq_head[q] = 0;
         cq_phase[q] = 1;
-        cq_heads_pending[q].delete();
-        foreach (uncommitted[q][i]) begin
-          forget_unit(uncommitted[q][i].queue * 32 + uncommitted[q][i].entry, t);
-          if (uncommitted[q][i].list) forget_prp = 1;
+        cq_forward_count[q] = 0;
+        cq_rung_count[q] = 0;
+        begin
+          command_list pending = uncommitted[q];
+          foreach (pending.items[i]) begin
+            forget_unit(pending.items[i].queue * 32 + pending.items[i].entry, t);
+            if (pending.items[i].list) forget_prp = 1;
+          end
+          pending.items.delete();
         end
-        uncommitted[q].delete();
       end
       if (unbound.size() != 0) forget_prp = 1;
       unbound.delete();
@@ -219,13 +243,19 @@ package nqe_model_pkg;
       unit_version v = new(t);
       v.complete = 1;
       v.commit = t;
-      history[unit].push_back(v);
+      add_version(unit, v);
       for (int k = 0; k < 32; k++) orig_known[unit][k] = 0;
-      trim(unit);
     endfunction
 
-    function void trim(int unit);
-      while (history[unit].size() > 6) void'(history[unit].pop_front());
+    function void add_version(int unit, unit_version v);
+      version_chain h = history[unit];
+      h.items.push_back(v);
+      while (h.items.size() > 6) void'(h.items.pop_front());
+    endfunction
+
+    function unit_version latest_version(int unit);
+      version_chain h = history[unit];
+      return h.items[h.items.size() - 1];
     endfunction
 
     // registers
@@ -350,8 +380,12 @@ package nqe_model_pkg;
           sq_tail[q] = 0;
           cq_head[q] = 0;
           cq_phase[q] = 1;
-          cq_heads_pending[q].delete();
-          uncommitted[q].delete();
+          cq_forward_count[q] = 0;
+          cq_rung_count[q] = 0;
+          begin
+            command_list pending = uncommitted[q];
+            pending.items.delete();
+          end
           for (int e = 0; e < 32; e++) cq_mem[q * 32 + e] = 0;
         end
         if (!value[q] && queue_enable[q]) begin
@@ -368,7 +402,6 @@ package nqe_model_pkg;
               unbound.delete(i);
               forget_prp = 1;
             end
-          cq_heads_pending[q].delete();
         end
       end
       if (forget_prp)
@@ -451,7 +484,7 @@ package nqe_model_pkg;
           count_stray++;
         end
       end
-      cq_heads_pending[q].push_back(cq_head[q]);
+      cq_forward_count[q]++;
     endfunction
 
     // completer requests
@@ -571,10 +604,11 @@ package nqe_model_pkg;
 
     // a version may have been in memory at some time in [first, last]
     function bit version_alive(int unit, int index, longint first, longint last);
-      unit_version v = history[unit][index];
+      version_chain h = history[unit];
+      unit_version v = h.items[index];
       if (!v.complete || v.start > last) return 0;
-      for (int k = index + 1; k < history[unit].size(); k++)
-        if (history[unit][k].commit <= first) return 0;
+      for (int k = index + 1; k < h.items.size(); k++)
+        if (h.items[k].commit <= first) return 0;
       return 1;
     endfunction
 
@@ -597,15 +631,16 @@ package nqe_model_pkg;
 
     // the data of one chunk, for the dwords of one unit, must equal one version of it
     function bit check_unit(read_request r, longint t, int unit, int offsets [$], bit [31:0] values [$], output string why);
-      int n = history[unit].size();
+      version_chain h = history[unit];
+      int n = h.items.size();
       int latest = -1;
       for (int k = n - 1; k >= 0; k--)
-        if (history[unit][k].complete && history[unit][k].start <= t) begin
+        if (h.items[k].complete && h.items[k].start <= t) begin
           latest = k;
           break;
         end
       for (int k = n - 1; k >= 0; k--) begin
-        unit_version v = history[unit][k];
+        unit_version v = h.items[k];
         bit ok = 1;
         if (!version_alive(unit, k, r.accept_time, t)) continue;
         if (r.strict && k != latest) continue;
@@ -623,17 +658,23 @@ package nqe_model_pkg;
 
     function string describe_mismatch(int unit, read_request r, longint t, int offsets [$], bit [31:0] values [$]);
       string s;
+      version_chain h = history[unit];
       if (unit < SQ_UNITS) s = $sformatf("SQ queue %0d entry %0d", unit / 32, unit % 32);
       else s = $sformatf("PRP slot %0d", unit - SQ_UNITS);
       s = {s, $sformatf(" (request at cycle %0d, checked at %0d) matches no version:", r.accept_time, t)};
       foreach (offsets[i]) begin
-        unit_version v = history[unit][history[unit].size() - 1];
+        unit_version v = latest_version(unit);
         string e;
         if (v.written[offsets[i]]) e = $sformatf("%08h", v.data[offsets[i]]);
         else if (orig_known[unit][offsets[i]]) e = $sformatf("%08h", orig[unit][offsets[i]]);
         else e = "????????";
         s = {s, $sformatf(" dw%0d=%08h(latest %s)", offsets[i], values[i], e)};
         if (i >= 15) break;
+      end
+      foreach (h.items[k]) begin
+        unit_version v = h.items[k];
+        s = {s, $sformatf("; version %0d start %0d commit %0d complete %0d open %0d command %0d dw0 %08h dw1 %08h",
+                          k, v.start, v.commit, v.complete, v.slot_open, v.command, v.data[0], v.data[1])};
       end
       return s;
     endfunction
@@ -709,7 +750,7 @@ package nqe_model_pkg;
       c.sqe[0] = c.sq_version.data[0];
       c.sqe[8] = c.sq_version.data[8];
       c.sqe[9] = c.sq_version.data[9];
-      previous = history[unit][history[unit].size() - 1];
+      previous = latest_version(unit);
       if (previous.start > c.first_time) begin
         why = $sformatf("PRP slot %0d given to queue %0d entry %0d was rewritten since", slot, c.queue, c.entry);
         return 0;
@@ -726,8 +767,7 @@ package nqe_model_pkg;
         v.data[k] = c.prp[k];
         v.written[k] = 1;
       end
-      history[unit].push_back(v);
-      trim(unit);
+      add_version(unit, v);
       if (queue_enable[c.queue] && !c.orphan) begin
         slot_owner[slot] = c.queue;
         slot_command[slot] = c;
@@ -738,7 +778,7 @@ package nqe_model_pkg;
     // a PRP read that shows a list whose SQE has not been read yet
     function bit try_bind_from_list(read_request r, longint t, int unit, int offsets [$], bit [31:0] values [$]);
       int slot = unit - SQ_UNITS;
-      unit_version previous = history[unit][history[unit].size() - 1];
+      unit_version previous = latest_version(unit);
       if (slot_owner[slot] >= 0) return 0;
       foreach (unbound[i]) begin
         command_record c = unbound[i];
@@ -761,7 +801,7 @@ package nqe_model_pkg;
           fail(why);
           return 1;
         end
-        foreach (offsets[j]) learn(unit, history[unit][history[unit].size() - 1], offsets[j], values[j]);
+        foreach (offsets[j]) learn(unit, latest_version(unit), offsets[j], values[j]);
         return 1;
       end
       return 0;
@@ -894,11 +934,13 @@ package nqe_model_pkg;
           c.post_tail = sq_tail[q];
           v.command = c.id;
           c.sq_version = v;
-          history[q * 32 + c.entry].push_back(v);
-          trim(q * 32 + c.entry);
+          add_version(q * 32 + c.entry, v);
           commands.push_back(c);
           while (commands.size() > 1200) void'(commands.pop_front());
-          uncommitted[q].push_back(c);
+          begin
+            command_list pending = uncommitted[q];
+            pending.items.push_back(c);
+          end
           if (c.list) unbound.push_back(c);
           desc_current = c;
         end
@@ -978,41 +1020,48 @@ package nqe_model_pkg;
         return;
       end
       if (cq) begin
-        int found = -1;
-        foreach (cq_heads_pending[q][i])
-          if (cq_heads_pending[q][i] == value) found = i;
-        if (found < 0) begin
-          fail($sformatf("pcie_rq: CQ head doorbell of queue %0d carries %0d, which is no new head", q, value));
+        // the monitor may ring for an entry it has read before the IOP takes the CQE
+        int final_head;
+        int released;
+        int reachable = cq_forward_count[q] + pending_forwards(q, final_head, released);
+        int count = cq_rung_count[q] + 1;
+        while (count % 32 != value) count++;
+        if (count > reachable) begin
+          fail($sformatf("pcie_rq: CQ head doorbell of queue %0d carries %0d, which is no new head (head %0d, last rung %0d)",
+                         q, value, cq_head[q], cq_rung_count[q] % 32));
           return;
         end
-        for (int i = 0; i <= found; i++) void'(cq_heads_pending[q].pop_front());
+        cq_rung_count[q] = count;
       end else begin
         int found = -1;
-        foreach (uncommitted[q][i])
-          if (uncommitted[q][i].post_tail == value) found = i;
+        command_list pending = uncommitted[q];
+        foreach (pending.items[i])
+          if (pending.items[i].post_tail == value) found = i;
         if (found < 0) begin
           fail($sformatf("pcie_rq: SQ tail doorbell of queue %0d carries %0d, which is no new tail", q, value));
           return;
         end
-        if (!uncommitted[q][found].complete) begin
+        if (!pending.items[found].complete) begin
           fail($sformatf("pcie_rq: SQ tail doorbell of queue %0d (tail %0d) sent before its descriptor was taken whole",
                          q, value));
         end
         for (int i = 0; i <= found; i++) begin
-          command_record c = uncommitted[q].pop_front();
+          command_record c = pending.items.pop_front();
           c.committed = 1;
           c.commit_time = t;
           c.sq_version.commit = t;
-          if (c.slot >= 0)
-            foreach (history[SQ_UNITS + c.slot][k])
-              if (history[SQ_UNITS + c.slot][k].command == c.id) history[SQ_UNITS + c.slot][k].commit = t;
+          if (c.slot >= 0) begin
+            version_chain h = history[SQ_UNITS + c.slot];
+            foreach (h.items[k])
+              if (h.items[k].command == c.id) h.items[k].commit = t;
+          end
         end
       end
     endfunction
 
     function bit doorbells_settled();
       for (int q = 0; q < 16; q++)
-        if (queue_enable[q] && (uncommitted[q].size() != 0 || cq_heads_pending[q].size() != 0)) return 0;
+        if (queue_enable[q] && (uncommitted[q].items.size() != 0 || cq_rung_count[q] != cq_forward_count[q])) return 0;
       return 1;
     endfunction
 
@@ -1024,9 +1073,9 @@ package nqe_model_pkg;
         if (!queue_enable[q]) continue;
         if (pending_forwards(q, final_head, released) != 0)
           fail($sformatf("cqe: queue %0d still holds a CQE with the expected phase at head %0d", q, cq_head[q]));
-        if (uncommitted[q].size() != 0)
+        if (uncommitted[q].items.size() != 0)
           fail($sformatf("pcie_rq: queue %0d tail %0d never rung", q, sq_tail[q]));
-        if (cq_heads_pending[q].size() != 0)
+        if (cq_rung_count[q] != cq_forward_count[q])
           fail($sformatf("pcie_rq: queue %0d CQ head %0d never rung", q, cq_head[q]));
       end
       foreach (outstanding[key])

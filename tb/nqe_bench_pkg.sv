@@ -288,6 +288,30 @@ package nqe_bench_pkg;
       completed = 0;
     endfunction
 
+    function void stop();
+      enabled = 0;
+      out.delete();
+      fetched.delete();
+    endfunction
+
+    function cq_packet next_packet();
+      if (out.size() == 0) return null;
+      return out.pop_front();
+    endfunction
+
+    function bit busy();
+      return enabled && !paused &&
+             (out.size() != 0 || (fetched.size() != 0 && !hold_completions) || fetch_inflight != 0 ||
+              fetch_pointer != sq_tail_seen);
+    endfunction
+
+    // index of the first fetched command with or without a list, or -1
+    function int find_fetched(bit list);
+      foreach (fetched[i])
+        if (fetched[i].list == list) return i;
+      return -1;
+    endfunction
+
     // after a core reset nothing that was asked is answered
     function void forget_requests();
       foreach (tag_busy[i]) tag_busy[i] = 0;
@@ -437,7 +461,8 @@ package nqe_bench_pkg;
           c.list_pending = 0;
           c.ready_time = now + rng.range(1, completion_delay);
           if (c.list) begin
-            int length = record != null && record.list_beats > 0 ? record.list_beats * 8 : 0;
+            int length = 0;
+            if (record != null) length = record.list_beats * 8;
             if (rng.chance(full_slot_percent)) length = 32;
             if (length > 0) begin
               cq_packet l = read('h2000 + c.slot * 32, length, PURPOSE_LIST);

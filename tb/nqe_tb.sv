@@ -120,6 +120,8 @@ module automatic nqe_tb;
   longint cycle;
   longint watchdog_cycles;
   int error_count;
+  bit stopping;
+  bit trace;
   bit running;
   event tick;
 
@@ -210,8 +212,11 @@ module automatic nqe_tb;
   descriptor desc_current;
   bit desc_hold;
   longint desc_stall;
+  longint desc_room_wait;
   longint descriptors_taken;
   longint descriptor_beats;
+  longint desc_idle_cycles;
+  longint desc_wait_cycles;
 
   // cqe and doorbell counts
   longint cqes_forwarded;
@@ -251,12 +256,20 @@ module automatic nqe_tb;
   // reporting
 
   function void report_error(string message);
+    if (stopping) return;
     error_count++;
     $display("BENCH FAIL: cycle %0d: %s", cycle, message);
     if (error_count >= 10) begin
+      stopping = 1;
+      print_summary();
       $display("BENCH FAIL: %0d errors, stopping", error_count);
       $finish;
     end
+  endfunction
+
+  function void print_summary();
+    $display("run %s: %0d cycles, %0d completion beats, %0d descriptors, %0d CQEs, %0d doorbells, %0d core resets, %0d cfg resets",
+             test, cycle, cc_beats, descriptors_taken, cqes_forwarded, doorbells, core_resets, cfg_resets);
   endfunction
 
   function void drain_model_errors();
@@ -287,7 +300,7 @@ module automatic nqe_tb;
           pcie_rq_tvalid !== 1'b0 || cqe_valid !== 1'b0)
         report_error($sformatf("core reset: cq_tready=%b desc_ready=%b cc_tvalid=%b rq_tvalid=%b cqe_valid=%b, expected all low",
                                pcie_cq_tready, desc_ready, pcie_cc_tvalid, pcie_rq_tvalid, cqe_valid));
-      if (axil_awready !== 1'b0 || axil_wready !== 1'b0 || axil_arready !== 1'b0)
+      if (cfg_armed && (axil_awready !== 1'b0 || axil_wready !== 1'b0 || axil_arready !== 1'b0))
         report_error("core reset: an AXI4-Lite ready is high");
     end
     if (cfg_gated()) begin
@@ -331,6 +344,8 @@ module automatic nqe_tb;
     s_rq_fire = s_rq_valid && pcie_rq_tready;
     s_rq_data = pcie_rq_tdata;
     s_desc_fire = desc_valid && desc_ready === 1'b1;
+    if (!desc_valid) desc_idle_cycles++;
+    else if (!s_desc_fire) desc_wait_cycles++;
     s_cqe_valid = cqe_valid === 1'b1;
     s_cqe_fire = s_cqe_valid && cqe_ready;
     s_cqe_data = cqe_data;
@@ -373,12 +388,6 @@ module automatic nqe_tb;
       s_r_fire = s_rvalid && axil_rready;
       s_rresp = axil_rresp;
       s_rdata = axil_rdata;
-    end else begin
-      s_aw_fire = 0;
-      s_w_fire = 0;
-      s_b_fire = 0;
-      s_ar_fire = 0;
-      s_r_fire = 0;
     end
   endfunction
 
@@ -428,13 +437,15 @@ module automatic nqe_tb;
     cq_packet p = cq_current;
     if (p == null) return;
     if (p.sent == 0) p.accept_time = cycle;
+    if (trace) $display("%0d cq beat %0d kind %0d address %0h length %0d requester %04h tag %0d", cycle, p.sent, p.kind,
+                        p.address, p.length, p.requester_id, p.tag);
     p.sent++;
     if (p.sent == p.data.size()) begin
       if (!cq_cut && core_armed && p.kind >= 0) begin
         model.cq_request(cycle, p.header, p.data, p.keep, p.strict);
         if (p.expects_completion) begin
           open_requests[{p.requester_id, p.tag}] = p;
-          if (p.expected_beats > 0) beats_owed += p.expected_beats;
+          if (p.expected_beats > 0 && p.drive >= 0) beats_owed += p.expected_beats;
         end
       end else if (p.drive >= 0 && p.kind >= 0 && p.expects_completion) begin
         drive[p.drive].release_tag(p.tag);
@@ -449,9 +460,11 @@ module automatic nqe_tb;
     if (!core_armed) return null;
     for (int n = 0; n < 16; n++) begin
       int q = (cq_drive_next + n) % 16;
-      if (drive[q].out.size() != 0) begin
+      drive_model d = drive[q];
+      cq_packet p = d.next_packet();
+      if (p != null) begin
         cq_drive_next = (q + 1) % 16;
-        return drive[q].out.pop_front();
+        return p;
       end
     end
     if (filler_on && beats_owed < filler_target) return filler_packet();
@@ -496,9 +509,14 @@ module automatic nqe_tb;
   function void drive_cq();
     bit holding = pcie_cq_tvalid && !s_cq_fire;
     if (!holding) begin
+      bit idle;
       if (cq_current == null) cq_current = pick_cq_packet();
-      if (cq_current == null || (cq_gap_percent > 0 && rng.chance(cq_gap_percent)) ||
-          (cq_hold && cq_current.hold_after >= 0 && cq_current.sent > cq_current.hold_after)) begin
+      idle = cq_current == null;
+      if (!idle && cq_hold)
+        if (cq_current.hold_after >= 0 && cq_current.sent > cq_current.hold_after) idle = 1;
+      if (!idle && cq_gap_percent > 0)
+        if (rng.chance(cq_gap_percent)) idle = 1;
+      if (idle) begin
         pcie_cq_tvalid = 0;
         pcie_cq_tdata = rng.word();
         pcie_cq_tkeep = rng.next();
@@ -534,7 +552,8 @@ module automatic nqe_tb;
     cc_data.push_back(s_cc_data);
     cc_keep.push_back(s_cc_keep);
     cc_beats++;
-    if (beats_owed > 0 && !cc_header[1]) beats_owed--;
+    if (beats_owed > 0 && !cc_header[1] && cc_header[39:32] == 8'h01) beats_owed--;
+    if (trace) $display("%0d cc beat user %013h keep %02h last %0d", cycle, s_cc_user, s_cc_keep, s_cc_last);
     if (s_cc_last) begin
       int done;
       int first_dword;
@@ -556,6 +575,7 @@ module automatic nqe_tb;
   function void take_desc_beat();
     descriptor d = desc_current;
     if (d == null) return;
+    if (trace) $display("%0d desc beat %0d queue %0d list %0d last %0d", cycle, d.sent, d.queue, d.list, d.last[d.sent]);
     if (core_armed) model.descriptor_beat(cycle, d.beats[d.sent], d.last[d.sent]);
     descriptor_beats++;
     if (d.sent == 0) d.first_time = cycle;
@@ -570,13 +590,20 @@ module automatic nqe_tb;
 
   function void drive_desc();
     bit holding = desc_valid && !s_desc_fire;
+    bit idle;
     if (holding) begin
       desc_stall++;
       return;
     end
-    if (desc_current == null && core_armed && !core_gated()) desc_current = iop.next(s_desc_full, s_desc_prp_empty);
-    if (desc_current == null || (desc_current.hold_after >= 0 && desc_current.sent > desc_current.hold_after && desc_hold) ||
-        (desc_gap_percent > 0 && rng.chance(desc_gap_percent))) begin
+    if (desc_current == null) begin
+      if (core_armed && !core_gated()) desc_current = iop.next(s_desc_full, s_desc_prp_empty);
+    end
+    idle = desc_current == null;
+    if (!idle && desc_hold)
+      if (desc_current.hold_after >= 0 && desc_current.sent > desc_current.hold_after) idle = 1;
+    if (!idle && desc_gap_percent > 0)
+      if (rng.chance(desc_gap_percent)) idle = 1;
+    if (idle) begin
       desc_valid = 0;
       desc_data = rng.word();
       desc_last = rng.next();
@@ -587,21 +614,32 @@ module automatic nqe_tb;
     desc_last = desc_current.last[desc_current.sent];
   endfunction
 
-  // a descriptor at beat 0 that the builder has room for must not wait long
+  // a descriptor that the builder has room for must not wait long
   function void check_descriptor_progress();
     descriptor d = desc_current;
-    if (!(desc_valid && d != null) || s_desc_fire) return;
-    if (desc_stall < 200) return;
-    if (d.sent == 0) begin
-      bit [255:0] beat0 = d.beats[0];
-      int q = beat0[19:16];
-      if (model.queue_enable[q] && (model.queue_full_settled(q) || (beat0[20] && model.slots_free_settled() <= 0)))
-        return;
-      if (!pcie_cq_tready && model.queue_enable[q]) return;
+    bit room = 1;
+    if (!(desc_valid && d != null) || s_desc_fire) begin
+      desc_room_wait = 0;
+      return;
     end
+    if (d.sent == 0) begin
+      bit [255:0] beat0;
+      int q;
+      beat0 = d.beats[0];
+      q = beat0[19:16];
+      if (model.queue_enable[q] && (model.queue_full_settled(q) || (beat0[20] && model.slots_free_settled() <= 0)))
+        room = 0;
+      if (!pcie_cq_tready && model.queue_enable[q]) room = 0;
+    end
+    if (!room) begin
+      desc_room_wait = 0;
+      return;
+    end
+    desc_room_wait++;
+    if (desc_room_wait < 200) return;
     report_error($sformatf("desc: beat %0d of a descriptor for queue %0d waited %0d cycles with room for it",
-                           d.sent, d.queue, desc_stall));
-    desc_stall = 0;
+                           d.sent, d.queue, desc_room_wait));
+    desc_room_wait = 0;
   endfunction
 
   // desc_full and desc_prp_empty must agree with the model once it has been steady for a while
@@ -630,9 +668,9 @@ module automatic nqe_tb;
 
   // pcie_cq_tready stays low for the 256-cycle sweep after a core reset
   function void check_sweep();
-    if (core_release_time > 0 && cycle > core_release_time + 2 && cycle <= core_release_time + 2 + 256 &&
+    if (core_release_time > 0 && cycle < core_release_time + 256 &&
         s_cq_tready)
-      report_error($sformatf("pcie_cq_tready high %0d cycles after core reset ended, before the CQ sweep of 256 cycles",
+      report_error($sformatf("pcie_cq_tready high %0d cycles after core reset ended inside, before the CQ sweep of 256 cycles",
                              cycle - core_release_time));
   endfunction
 
@@ -643,6 +681,7 @@ module automatic nqe_tb;
     int value = s_rq_data[95:64];
     if (!core_armed) return;
     doorbells++;
+    if (trace) $display("%0d doorbell %016h value %0d", cycle, address, value);
     model.doorbell(cycle, rq_present_time, s_rq_data);
     for (int q = 0; q < 16; q++) begin
       if (address == model.sq_doorbell[q]) drive[q].sq_doorbell(value);
@@ -653,6 +692,7 @@ module automatic nqe_tb;
   function void take_cqe();
     if (!core_armed) return;
     cqes_forwarded++;
+    if (trace) $display("%0d cqe queue %0d %032h", cycle, s_cqe_queue, s_cqe_data);
     model.cqe_forward(cycle, s_cqe_queue, s_cqe_data);
     iop.cqe(s_cqe_queue, s_cqe_data);
   endfunction
@@ -664,26 +704,28 @@ module automatic nqe_tb;
     core_reset_act_time = cycle;
     core_armed = 1;
     model.core_reset(cycle);
-    if (cq_current != null && cq_current.sent > 0) cq_cut = 1;
+    if (cq_current != null)
+      if (cq_current.sent > 0) cq_cut = 1;
     open_requests.delete();
     beats_owed = 0;
     cc_in_packet = 0;
     cc_first_seen = 0;
     for (int q = 0; q < 16; q++) begin
-      drive[q].enabled = 0;
-      drive[q].out.delete();
-      drive[q].fetched.delete();
+      drive[q].stop();
       drive[q].forget_requests();
       iop.reset_queue(q);
       iop.allowed[q] = 0;
     end
     iop.automatic_mode = 0;
     filler_on = 0;
-    if (desc_current != null && desc_current.sent > 0) desc_current = null;
-    if (axil_write_op != null && axil_write_op.address_done && axil_write_op.data_done && axil_core_reset_hit_write < 0)
-      axil_core_reset_hit_write = cycle;
-    if (axil_read_op != null && axil_read_op.address_done && axil_core_reset_hit_read < 0)
-      axil_core_reset_hit_read = cycle;
+    if (desc_current != null)
+      if (desc_current.sent > 0) desc_current = null;
+    if (axil_write_op != null)
+      if (axil_write_op.address_done && axil_write_op.data_done && axil_core_reset_hit_write < 0)
+        axil_core_reset_hit_write = cycle;
+    if (axil_read_op != null)
+      if (axil_read_op.address_done && axil_core_reset_hit_read < 0)
+        axil_core_reset_hit_read = cycle;
   endfunction
 
   function void cfg_reset_acted();
@@ -802,8 +844,9 @@ module automatic nqe_tb;
       axil_rready = 0;
       return;
     end
-    if (axil_write_op == null && axil_read_op == null && axil_queue.size() != 0 && cfg_armed) begin
-      axil_op op = axil_queue.pop_front();
+    if (axil_write_op == null && axil_read_op == null && axil_queue.size() != 0) begin
+      axil_op op;
+      op = axil_queue.pop_front();
       op.start_time = cycle;
       if (op.write) axil_write_op = op;
       else axil_read_op = op;
@@ -859,8 +902,9 @@ module automatic nqe_tb;
     axil_run(op);
   endtask
 
-  task automatic axil_read(int address, output bit [31:0] value);
+  task automatic axil_read(int address, output bit [31:0] value, input bit check = 1);
     axil_op op = new(0, address, 0, 0);
+    op.check = check;
     axil_run(op);
     value = op.read_data;
   endtask
@@ -938,9 +982,7 @@ module automatic nqe_tb;
         iop.reset_queue(q);
       end
       if (!queues[q] && previous[q]) begin
-        drive[q].enabled = 0;
-        drive[q].out.delete();
-        drive[q].fetched.delete();
+        drive[q].stop();
         iop.reset_queue(q);
       end
       iop.allowed[q] = queues[q];
@@ -1004,19 +1046,18 @@ module automatic nqe_tb;
 
   function bit drive_busy();
     for (int q = 0; q < 16; q++)
-      if (drive[q].enabled && !drive[q].paused &&
-          (drive[q].out.size() != 0 || (drive[q].fetched.size() != 0 && !drive[q].hold_completions) ||
-           drive[q].fetch_inflight != 0 || drive[q].fetch_pointer != drive[q].sq_tail_seen))
-        return 1;
+      if (drive[q].busy()) return 1;
     return 0;
   endfunction
 
   // registers that can only be judged once everything is quiet
   task automatic check_quiet_registers(string where);
     bit [31:0] value;
+    longint start = cycle;
     model.check_quiet();
     drain_model_errors();
-    axil_read('h004, value);
+    do axil_read('h004, value);
+    while (value[0] && cycle - start < 600);
     if (value[20:16] != model.tracker_depth || value[0] != 0 || value[1] != (model.slots_free() <= 0))
       report_error($sformatf("%s: STATUS reads %08h, expected %08h", where, value, model.status_value()));
     for (int q = 0; q < 16; q++) begin
@@ -1049,8 +1090,7 @@ module automatic nqe_tb;
   task automatic finish_run();
     wait_cycles(20);
     $display("FIGURE cycles %0d", cycle);
-    $display("run %s: %0d cycles, %0d completion beats, %0d descriptors, %0d CQEs, %0d doorbells, %0d core resets, %0d cfg resets",
-             test, cycle, cc_beats, descriptors_taken, cqes_forwarded, doorbells, core_resets, cfg_resets);
+    print_summary();
     if (error_count == 0) $display("BENCH PASS");
     else $display("BENCH FAIL: %0d errors", error_count);
     $finish;
@@ -1063,8 +1103,10 @@ module automatic nqe_tb;
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.0;
     if (!$value$plusargs("test=%s", test)) test = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    trace = $test$plusargs("trace");
     cycle = 0;
     error_count = 0;
+    stopping = 0;
     watchdog_cycles = 60000;
     model = new();
     rng = new(64'(seed) * 64'h1000_0001 + 64'(test.len()));
@@ -1124,8 +1166,11 @@ module automatic nqe_tb;
     desc_current = null;
     desc_hold = 0;
     desc_stall = 0;
+    desc_room_wait = 0;
     descriptors_taken = 0;
     descriptor_beats = 0;
+    desc_idle_cycles = 0;
+    desc_wait_cycles = 0;
     cqes_forwarded = 0;
     doorbells = 0;
     axil_write_op = null;

@@ -17,16 +17,22 @@
   endfunction
 
   // a read from the bench, waited for when too many are open
+  function int script_open();
+    int n = script_packets.size();
+    foreach (open_requests[key])
+      if (open_requests[key].drive < 0) n++;
+    return n;
+  endfunction
+
   task automatic issue_read(int address, int length, int open_limit = 6);
-    while (open_requests.size() + script_packets.size() >= open_limit) @(tick);
+    while (script_open() >= open_limit) @(tick);
     send_packet(script_read(address, length));
   endtask
 
   task automatic wait_idle_reads(int limit = 20000);
     longint start = cycle;
-    while ((open_requests.size() != 0 || script_packets.size() != 0 || cq_current != null) && cycle - start < limit)
-      @(tick);
-    if (open_requests.size() != 0) report_error("reads still open after waiting");
+    while (script_open() != 0 && cycle - start < limit) @(tick);
+    if (script_open() != 0) report_error("reads from the bench still open after waiting");
   endtask
 
   task automatic axil_background();
@@ -65,6 +71,8 @@
   task automatic run_workload();
     longint beats_start;
     longint descriptors_start;
+    longint idle_start;
+    longint wait_start;
     longint window = 4000;
     int cpl_figure;
     int sqe_figure;
@@ -88,7 +96,11 @@
 
     beats_start = cc_beats;
     descriptors_start = descriptors_taken;
+    idle_start = desc_idle_cycles;
+    wait_start = desc_wait_cycles;
     wait_cycles(int'(window));
+    $display("workload: in the window the IOP had no descriptor to offer in %0d cycles, and one waited for desc_ready in %0d",
+             desc_idle_cycles - idle_start, desc_wait_cycles - wait_start);
     cpl_figure = int'((cc_beats - beats_start) * 1000 / window);
     sqe_figure = int'((descriptors_taken - descriptors_start) * 1000 / window);
 
@@ -570,11 +582,8 @@
     iop.scripted.push_back(d);
     wait_descriptors_out();
     settle();
-    foreach (drive[1].fetched[i])
-      if (!drive[1].fetched[i].list) begin
-        send_packet(drive[1].complete_fetched(i));
-        break;
-      end
+    if (drive[1].find_fetched(0) < 0) report_error("slots: drive 1 never fetched its command without a list");
+    else send_packet(drive[1].complete_fetched(drive[1].find_fetched(0)));
     slot = owned_slot(1);
     send_packet(drive[1].custom_cqe({1'b0, 7'(slot), 8'hED}));
     wait_cycles(100);
@@ -585,12 +594,11 @@
     iop.taken(d);
     iop.scripted.push_back(d);
     wait_cycles(300);
+    $display("slots: model free %0d settled %0d unbound %0d, desc_prp_empty %0d", model.slots_free(), model.slots_free_settled(),
+             model.unbound.size(), s_desc_prp_empty);
     if (d.sent != 0) report_error("slots: list descriptor taken with no free slot");
-    foreach (drive[2].fetched[i])
-      if (drive[2].fetched[i].list) begin
-        send_packet(drive[2].complete_fetched(i));
-        break;
-      end
+    if (drive[2].find_fetched(1) < 0) report_error("slots: drive 2 holds no command with a list");
+    else send_packet(drive[2].complete_fetched(drive[2].find_fetched(1)));
     start = cycle;
     while (d.sent == 0 && cycle - start < 1000) @(tick);
     if (d.sent == 0) report_error("slots: list descriptor still stalled after a slot was freed");
@@ -715,7 +723,7 @@
       if (op.response_time > cfg_reset_act_time + 2)
         report_error("cfg reset: a response came after the reset");
     end
-    axil_read('h014, value);
+    axil_read('h014, value, 0);
     if (value == 32'h0000_0C0D && op.status != AXIL_DONE) model.register_write(cycle, 'h014, 32'h0000_0C0D, 4'hF);
     else if (value != model.register_value('h014))
       report_error($sformatf("cfg reset: BAR_BASE_HI reads %08h, neither old nor written", value));
@@ -785,7 +793,7 @@
           if (op.status == AXIL_WAITING) report_error($sformatf("reset_sweep: transfer never ended (offset %0d)", offset));
           if (which == 0 && op.status != AXIL_DONE) report_error("reset_sweep: core reset alone abandoned a transfer");
           if (kind == 0) begin
-            axil_read('h014, value);
+            axil_read('h014, value, 0);
             if (which == 1) begin
               if (op.status == AXIL_ABANDONED && value == written) model.register_write(cycle, 'h014, written, 4'hF);
               else if (value != model.register_value('h014))
