@@ -4,9 +4,9 @@ create_clock -name cfg_clk -period 2000 [get_ports cfg_clk]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
-# functional mode: scan shift is off
+# scan shift is off in functional mode
 set_case_analysis 0 [get_ports scan_en]
-# functional mode: the resets reach the logic through their synchronizers
+# the resets reach the logic only through their synchronizers in functional mode
 set_case_analysis 0 [get_ports test_mode]
 
 # on-chip variation
@@ -59,7 +59,7 @@ set_input_delay {*}$core -max 400 [get_ports core_rst_n]
 set_input_delay {*}$cfg -min 0 [get_ports cfg_rst_n]
 set_input_delay {*}$cfg -max 400 [get_ports cfg_rst_n]
 
-# scan chains, which the first chain's cfg_clk flops also start
+# scan chains
 set_input_delay {*}$core -min 0 [get_ports scan_in*]
 set_input_delay {*}$core -max 400 [get_ports scan_in*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]

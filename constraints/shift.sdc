@@ -3,9 +3,9 @@ create_clock -name shift_clk -period 10000 [get_ports {core_clk cfg_clk}]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
-# shift mode: scan flops take their scan inputs
+# scan flops take their scan inputs in shift mode
 set_case_analysis 1 [get_ports scan_en]
-# shift mode: the reset ports bypass their synchronizers
+# the reset ports bypass their synchronizers in shift mode
 set_case_analysis 1 [get_ports test_mode]
 
 # on-chip variation
