@@ -136,6 +136,7 @@ module nqe #(
   logic [DEPTH-1:0][DEPTH-1:0] entry_older;
   logic [DEPTH-1:0] grant;
   logic [DEPTH-1:0] hazard;
+  logic [DEPTH-1:0] blocked;
   logic [DEPTH-1:0] kill;
   logic [SLOTS-1:0] land_slot;
   logic [255:0] land_data;
@@ -284,6 +285,7 @@ module nqe #(
     .entry_older         (entry_older),
     .grant               (grant),
     .hazard              (hazard),
+    .blocked             (blocked),
     .kill                (kill),
     .land_slot           (land_slot),
     .land_data           (land_data),
@@ -316,11 +318,13 @@ module nqe #(
     .entry_prp       (entry_prp),
     .entry_block     (entry_block),
     .entry_next_slot (entry_next_slot),
+    .entry_start_slot (entry_start_slot),
     .entry_last_slot (entry_last_slot),
     .entry_older     (entry_older),
     .kill            (kill),
     .grant           (grant),
     .hazard          (hazard),
+    .blocked         (blocked),
     .build_wr_valid  (build_wr_valid),
     .build_wr_prp    (build_wr_prp),
     .build_wr_bank   (build_wr_bank),

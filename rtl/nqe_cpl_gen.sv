@@ -242,7 +242,7 @@ module nqe_cpl_gen #(
       assert (!(advance && stage_valid && !stage_header[0] && (stage_slot & ~landed) != '0));
       assert (!(out_valid && !out_last && !stage_valid));
       assert (!(out_valid && !out_last && stage_first));
-      assert ($onehot0(choose));
+      assert ((choose & (choose - 1'b1)) == '0);
     end
   end
 

@@ -9,11 +9,13 @@ module nqe_read_responder #(
   input  logic [TRACKER_DEPTH-1:0]              entry_prp,
   input  logic [TRACKER_DEPTH-1:0][7:0]         entry_block,
   input  logic [TRACKER_DEPTH-1:0][1:0]         entry_next_slot,
+  input  logic [TRACKER_DEPTH-1:0][1:0]         entry_start_slot,
   input  logic [TRACKER_DEPTH-1:0][1:0]         entry_last_slot,
   input  logic [TRACKER_DEPTH-1:0][TRACKER_DEPTH-1:0] entry_older,
   input  logic [TRACKER_DEPTH-1:0]              kill,
   output logic [TRACKER_DEPTH-1:0]              grant,
   output logic [TRACKER_DEPTH-1:0]              hazard,
+  output logic [TRACKER_DEPTH-1:0]              blocked,
 
   input  logic                                  build_wr_valid,
   input  logic                                  build_wr_prp,
@@ -43,7 +45,13 @@ module nqe_read_responder #(
 
   logic [DEPTH-1:0][5:0] entry_bank;
   logic [DEPTH-1:0][7:0] entry_row;
+  logic [DEPTH-1:0] entry_begun;
+  logic [DEPTH-1:0] entry_split;
+  logic [DEPTH-1:0] write_hit;
+  logic [DEPTH-1:0] busy_next;
+  logic [DEPTH-1:0] busy_last;
   logic [DEPTH-1:0] candidate;
+  logic [DEPTH-1:0] first_choice;
   logic [DEPTH-1:0] eligible;
   logic [DEPTH-1:0] preferred;
   logic [DEPTH-1:0] contender;
@@ -52,6 +60,12 @@ module nqe_read_responder #(
   logic [5:0] write_block;
   logic [5:0] read_want;
   logic [5:0] read_first;
+  logic [5:0] read_only;
+  logic [5:0] read_only_next;
+  logic refused_last;
+  logic continuing;
+  logic [DEPTH-1:0] remaining;
+  logic [DEPTH-1:0] grant_last;
 
   logic grant_any;
   logic [INDEX_WIDTH-1:0] grant_index;
@@ -87,47 +101,78 @@ module nqe_read_responder #(
   );
 
   // next beat of each entry: bank, row and hazard
-  // The check also covers the SQ entry of the chunk's last beat, so a chunk
-  // does not start reading one entry while the next one is being written.
+  // An entry not yet begun is not read while it or the chunk's last entry is
+  // busy. An entry begun before the builder took it is finished unless a
+  // write to it is accepted first, because the data read so far is still the
+  // whole old entry until then.
   always_comb begin
     for (int e = 0; e < DEPTH; e++) begin
       if (entry_prp[e]) begin
         entry_bank[e] = {entry_next_slot[e][0], ~entry_next_slot[e][0], 4'b0000};
         entry_row[e] = {entry_block[e][6:0], entry_next_slot[e][1]};
+        entry_begun[e] = entry_next_slot[e] != entry_start_slot[e];
+        grant_last[e] = entry_next_slot[e] == entry_last_slot[e];
+        entry_split[e] = 1'b0;
+        write_hit[e] = build_wr_accept & build_wr_prp & (build_wr_addr[7:1] == entry_block[e][6:0]);
       end else begin
         entry_bank[e] = {2'b00, 4'b0001 << entry_next_slot[e]};
         entry_row[e] = entry_block[e];
+        entry_begun[e] = entry_next_slot[e][0] & (entry_next_slot[e] != entry_start_slot[e]);
+        grant_last[e] = entry_next_slot[e] == entry_last_slot[e];
+        entry_split[e] = entry_next_slot[e][1] != entry_last_slot[e][1];
+        write_hit[e] = build_wr_accept & ~build_wr_prp & (build_wr_addr == entry_block[e]) & (build_wr_bank[1] == entry_next_slot[e][1]);
       end
-      hazard[e] = 1'b0;
+      busy_next[e] = 1'b0;
+      busy_last[e] = 1'b0;
       for (int m = 0; m < 4; m++) begin
         if (busy_valid[m] && busy_prp[m] == entry_prp[e]) begin
           if (entry_prp[e] && busy_index[m][6:0] == entry_block[e][6:0]) begin
-            hazard[e] = 1'b1;
+            busy_next[e] = 1'b1;
+            busy_last[e] = 1'b1;
           end
           if (!entry_prp[e] && busy_index[m][8:1] == entry_block[e]) begin
-            if (busy_index[m][0] == entry_next_slot[e][1] || busy_index[m][0] == entry_last_slot[e][1]) begin
-              hazard[e] = 1'b1;
+            if (busy_index[m][0] == entry_next_slot[e][1]) begin
+              busy_next[e] = 1'b1;
+            end
+            if (busy_index[m][0] == entry_last_slot[e][1]) begin
+              busy_last[e] = 1'b1;
             end
           end
         end
       end
+      hazard[e] = (entry_begun[e] ? write_hit[e] : busy_next[e]) | (entry_split[e] & busy_last[e]);
+      blocked[e] = busy_next[e] | busy_last[e];
     end
   end
 
   // bank arbitration against the builder
-  // The accept comes from registers alone, so a read that lost a bank at the
-  // last conflict refuses the builder once even if no read wants the bank now.
+  // The accept comes from registers alone. The builder waits for a bank where
+  // a read lost the last conflict, or where every read left waiting at the end
+  // of the last cycle needs that bank, but never for two cycles in a row.
   assign request_bank = build_wr_prp ? {build_wr_bank[0], ~build_wr_bank[0], 4'b0000} : {2'b00, 4'b0001 << build_wr_bank};
-  assign build_wr_accept = build_wr_valid & ~|(request_bank & read_first);
+  assign build_wr_accept = build_wr_valid & (refused_last | ~|(request_bank & (read_first | read_only)));
   assign write_block = request_bank & {6{build_wr_accept}};
   assign refused_bank = request_bank & {6{build_wr_valid & ~build_wr_accept}};
 
   always_comb begin
-    read_want = '0;
     for (int e = 0; e < DEPTH; e++) begin
       candidate[e] = entry_active[e] & ~hazard[e];
       eligible[e] = candidate[e] & ~|(entry_bank[e] & write_block);
-      read_want = read_want | (entry_bank[e] & {6{candidate[e]}});
+    end
+  end
+
+  // A read loses a bank only when the write takes the bank of the beat that
+  // the grant would have chosen without it.
+  always_comb begin
+    read_want = '0;
+    for (int e = 0; e < DEPTH; e++) begin
+      first_choice[e] = candidate[e];
+      for (int o = 0; o < DEPTH; o++) begin
+        if (o != e && candidate[o] && entry_older[o][e]) begin
+          first_choice[e] = 1'b0;
+        end
+      end
+      read_want = read_want | (entry_bank[e] & {6{first_choice[e]}});
     end
   end
 
@@ -138,10 +183,34 @@ module nqe_read_responder #(
       end else if (build_wr_valid && request_bank[m]) begin
         if (read_first[m]) begin
           read_first[m] <= 1'b0;
-        end else if (read_want[m]) begin
+        end else if (read_want[m] && !(|eligible)) begin
           read_first[m] <= 1'b1;
         end
       end
+    end
+  end
+
+  // banks that the waiting reads alone need in the next cycle
+  always_comb begin
+    continuing = |(grant & ~grant_last);
+    remaining = candidate & ~grant;
+    for (int m = 0; m < 6; m++) begin
+      read_only_next[m] = ~continuing & |remaining;
+      for (int e = 0; e < DEPTH; e++) begin
+        if (remaining[e] && !entry_bank[e][m]) begin
+          read_only_next[m] = 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge control_clk) begin
+    if (reset) begin
+      read_only <= '0;
+      refused_last <= 1'b0;
+    end else begin
+      read_only <= read_only_next;
+      refused_last <= build_wr_valid & ~build_wr_accept;
     end
   end
 
@@ -269,7 +338,7 @@ module nqe_read_responder #(
 
   always_ff @(posedge control_clk) begin
     if (!reset) begin
-      assert ($onehot0(grant));
+      assert ((grant & (grant - 1'b1)) == '0);
       assert ((grant & ~entry_active) == '0);
       assert (!(grant_valid && write_valid && (grant_bank & write_bank) != '0));
     end

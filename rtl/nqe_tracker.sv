@@ -37,6 +37,7 @@ module nqe_tracker #(
   output logic [TRACKER_DEPTH-1:0][TRACKER_DEPTH-1:0] entry_older,
   input  logic [TRACKER_DEPTH-1:0]              grant,
   input  logic [TRACKER_DEPTH-1:0]              hazard,
+  input  logic [TRACKER_DEPTH-1:0]              blocked,
   output logic [TRACKER_DEPTH-1:0]              kill,
 
   input  logic [TRACKER_DEPTH*4-1:0]            land_slot,
@@ -111,7 +112,9 @@ module nqe_tracker #(
 
   assign free_any = ~&valid;
   assign alloc = free_pick & {DEPTH{alloc_valid}};
-  assign alloc_wait = alloc_word[1:0] + ~alloc_last_slot;
+  // an unsupported request waits as a one-beat chunk would, so every read
+  // completes at the same edge when uncontended
+  assign alloc_wait = alloc_ur ? 2'd3 : alloc_word[1:0] + ~alloc_last_slot;
 
   // age order, kept as the upper triangle
   genvar gi;
@@ -140,10 +143,10 @@ module nqe_tracker #(
   always_comb begin
     for (int e = 0; e < DEPTH; e++) begin
       drop[e] = valid[e] & ~rest[e] & |(ancestor[e] & hold_pulse);
-      entry_active[e] = valid[e] & ~rest[e] & ~held[e] & ~done_age[e][0] & ~drop[e];
+      entry_active[e] = valid[e] & ~rest[e] & ~entry_ur[e] & ~held[e] & ~done_age[e][0] & ~drop[e];
       hold[e] = entry_active[e] & hazard[e];
-      release_hold[e] = valid[e] & held[e] & ~hazard[e];
-      last_grant[e] = grant[e] & (next_slot[e] == entry_last_slot[e]);
+      release_hold[e] = valid[e] & held[e] & ~blocked[e];
+      last_grant[e] = (grant[e] & (next_slot[e] == entry_last_slot[e])) | (valid[e] & entry_ur[e] & ~done_age[e][0]);
       to_rest[e] = finish[e] & held_once[e] & ~header_tail[e];
     end
   end
@@ -213,7 +216,7 @@ module nqe_tracker #(
         started[e] <= 1'b0;
         held_once[e] <= 1'b0;
         next_slot[e] <= alloc_word[1:0];
-        done_age[e] <= {4{alloc_ur}};
+        done_age[e] <= 4'b0000;
       end else begin
         if (to_rest[e]) begin
           rest[e] <= 1'b1;
@@ -385,7 +388,7 @@ module nqe_tracker #(
   always_ff @(posedge control_clk) begin
     if (!reset) begin
       assert (!(|(alloc & valid)));
-      assert ($onehot0(grant));
+      assert ((grant & (grant - 1'b1)) == '0);
       assert ((grant & ~entry_active) == '0);
       assert ((pick & ~valid) == '0);
     end
