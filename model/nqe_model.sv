@@ -214,7 +214,7 @@ package nqe_model_pkg;
         end
       end
       if (unbound.size() != 0) forget_prp = 1;
-      unbound.delete();
+      foreach (unbound[i]) unbound[i].orphan = 1;
       if (forget_prp)
         for (int s = 0; s < 128; s++) forget_unit(SQ_UNITS + s, t);
       for (int s = 0; s < 128; s++) begin
@@ -319,7 +319,9 @@ package nqe_model_pkg;
       int n = 0;
       for (int s = 0; s < 128; s++)
         if (slot_owner[s] < 0) n++;
-      return n - unbound.size();
+      foreach (unbound[i])
+        if (!unbound[i].orphan) n--;
+      return n;
     endfunction
 
     function bit [31:0] status_value();
@@ -396,10 +398,9 @@ package nqe_model_pkg;
               slot_command[s] = null;
               slot_release_time[s] = t;
             end
-          for (int i = unbound.size() - 1; i >= 0; i--)
-            if (unbound[i].queue == q) begin
+          foreach (unbound[i])
+            if (unbound[i].queue == q && !unbound[i].orphan) begin
               unbound[i].orphan = 1;
-              unbound.delete(i);
               forget_prp = 1;
             end
         end
@@ -634,6 +635,7 @@ package nqe_model_pkg;
       version_chain h = history[unit];
       int n = h.items.size();
       int latest = -1;
+      string slot_reason = "";
       for (int k = n - 1; k >= 0; k--)
         if (h.items[k].complete && h.items[k].start <= t) begin
           latest = k;
@@ -647,12 +649,20 @@ package nqe_model_pkg;
         foreach (offsets[i])
           if (!dword_matches(unit, v, offsets[i], values[i])) ok = 0;
         if (!ok) continue;
-        if (v.slot_open && !bind_from_sqe(v, offsets, values, t, why)) return 0;
+        if (v.slot_open) begin
+          string reason;
+          int slot = slot_named(v, offsets, values, reason);
+          if (slot == -2) begin
+            slot_reason = reason;
+            continue;
+          end
+          if (slot >= 0 && !bind_slot(commands_by_id(v.command), slot, t, why)) return 0;
+        end
         foreach (offsets[i]) learn(unit, v, offsets[i], values[i]);
         return 1;
       end
       if (unit >= SQ_UNITS && try_bind_from_list(r, t, unit, offsets, values)) return 1;
-      why = describe_mismatch(unit, r, t, offsets, values);
+      why = {slot_reason, slot_reason != "" ? "; " : "", describe_mismatch(unit, r, t, offsets, values)};
       return 0;
     endfunction
 
@@ -679,14 +689,16 @@ package nqe_model_pkg;
       return s;
     endfunction
 
-    // the SQE read back names the slot that the builder gave the command
-    function bit bind_from_sqe(unit_version v, int offsets [$], bit [31:0] values [$], longint t, output string why);
+    // the SQE read back names the slot that the builder gave the command: -1 if it names none, -2 if it is not
+    // this command's SQE at all
+    function int slot_named(unit_version v, int offsets [$], bit [31:0] values [$], output string why);
       int slot = -1;
       bit [31:0] low = 0;
       bit [31:0] high = 0;
       bit have_low = 0;
       bit have_high = 0;
       command_record c = commands_by_id(v.command);
+      why = "";
       foreach (offsets[i]) begin
         if (offsets[i] == 0) slot = values[i][30:24];
         if (offsets[i] == 8) begin low = values[i]; have_low = 1; end
@@ -696,20 +708,20 @@ package nqe_model_pkg;
         bit [31:0] delta = low - {c.bar_base[15:0], 16'h8000};
         if (delta[6:0] != 0 || delta >= 128 * 128) begin
           why = $sformatf("SQ queue %0d entry %0d: PRP entry 2 %08h is no slot address", c.queue, c.entry, low);
-          return 0;
+          return -2;
         end
         slot = delta / 128;
       end
-      if (slot < 0) return 1;
+      if (slot < 0) return -1;
       if (have_low && low != {c.bar_base[15:0], 16'h0} + 32'h8000 + slot * 128) begin
         why = $sformatf("SQ queue %0d entry %0d: PRP entry 2 low %08h does not address slot %0d", c.queue, c.entry, low, slot);
-        return 0;
+        return -2;
       end
       if (have_high && high != c.bar_base[47:16]) begin
         why = $sformatf("SQ queue %0d entry %0d: PRP entry 2 high %08h is not BAR_BASE_HI", c.queue, c.entry, high);
-        return 0;
+        return -2;
       end
-      return bind_slot(c, slot, t, why);
+      return slot;
     endfunction
 
     function command_record commands_by_id(int id);
@@ -733,6 +745,15 @@ package nqe_model_pkg;
         why = $sformatf("command %0d of queue %0d bound twice", c.id, c.queue);
         return 0;
       end
+      c.slot = slot;
+      c.sq_version.slot_open = 0;
+      c.sq_version.data[0][30:24] = slot;
+      {c.sq_version.data[9], c.sq_version.data[8]} = {c.bar_base, 16'h0} + 64'h8000 + slot * 128;
+      c.sqe[0] = c.sq_version.data[0];
+      c.sqe[8] = c.sq_version.data[8];
+      c.sqe[9] = c.sq_version.data[9];
+      // a command cut off by a reset or a disable owns nothing, and its list is already forgotten
+      if (c.orphan) return 1;
       if (slot_owner[slot] >= 0) begin
         why = $sformatf("queue %0d entry %0d was given PRP slot %0d, which queue %0d still owns",
                         c.queue, c.entry, slot, slot_owner[slot]);
@@ -743,13 +764,6 @@ package nqe_model_pkg;
                         c.queue, c.entry, slot, slot_release_time[slot]);
         return 0;
       end
-      c.slot = slot;
-      c.sq_version.slot_open = 0;
-      c.sq_version.data[0][30:24] = slot;
-      {c.sq_version.data[9], c.sq_version.data[8]} = {c.bar_base, 16'h0} + 64'h8000 + slot * 128;
-      c.sqe[0] = c.sq_version.data[0];
-      c.sqe[8] = c.sq_version.data[8];
-      c.sqe[9] = c.sq_version.data[9];
       previous = latest_version(unit);
       if (previous.start > c.first_time) begin
         why = $sformatf("PRP slot %0d given to queue %0d entry %0d was rewritten since", slot, c.queue, c.entry);
@@ -768,10 +782,8 @@ package nqe_model_pkg;
         v.written[k] = 1;
       end
       add_version(unit, v);
-      if (queue_enable[c.queue] && !c.orphan) begin
-        slot_owner[slot] = c.queue;
-        slot_command[slot] = c;
-      end
+      slot_owner[slot] = c.queue;
+      slot_command[slot] = c;
       return 1;
     endfunction
 
@@ -785,7 +797,7 @@ package nqe_model_pkg;
         bit ok = 1;
         bit any = 0;
         string why;
-        if (!c.complete || c.first_time > t || c.list_beats == 0) continue;
+        if (!c.complete || c.orphan || c.first_time > t || c.list_beats == 0) continue;
         foreach (offsets[j]) begin
           int k = offsets[j];
           bit [31:0] expected;

@@ -214,9 +214,12 @@ module automatic nqe_tb;
   longint desc_stall;
   longint desc_room_wait;
   longint descriptors_taken;
+  longint descriptors_started;
   longint descriptor_beats;
   longint desc_idle_cycles;
   longint desc_wait_cycles;
+  longint cc_idle_cycles;
+  longint cc_idle_with_work;
 
   // cqe and doorbell counts
   longint cqes_forwarded;
@@ -301,7 +304,8 @@ module automatic nqe_tb;
         report_error($sformatf("core reset: cq_tready=%b desc_ready=%b cc_tvalid=%b rq_tvalid=%b cqe_valid=%b, expected all low",
                                pcie_cq_tready, desc_ready, pcie_cc_tvalid, pcie_rq_tvalid, cqe_valid));
       if (cfg_armed && (axil_awready !== 1'b0 || axil_wready !== 1'b0 || axil_arready !== 1'b0))
-        report_error("core reset: an AXI4-Lite ready is high");
+        report_error($sformatf("core reset: AXI4-Lite ready high (awready %b wready %b arready %b) with core_rst_n low at the last edges %b, cfg_clk %b",
+                               axil_awready, axil_wready, axil_arready, core_low, cfg_clk));
     end
     if (cfg_gated()) begin
       if (axil_awready !== 1'b0 || axil_wready !== 1'b0 || axil_arready !== 1'b0 ||
@@ -335,6 +339,13 @@ module automatic nqe_tb;
 
     s_cc_valid = pcie_cc_tvalid === 1'b1;
     s_cc_fire = s_cc_valid && pcie_cc_tready;
+    if (!s_cc_valid) begin
+      cc_idle_cycles++;
+      if (oldest_open_age() > 12) begin
+        cc_idle_with_work++;
+        if (trace) $display("%0d cc idle with a request open for %0d cycles", cycle, oldest_open_age());
+      end
+    end
     s_cc_data = pcie_cc_tdata;
     s_cc_keep = pcie_cc_tkeep;
     s_cc_last = pcie_cc_tlast;
@@ -389,6 +400,15 @@ module automatic nqe_tb;
       s_rresp = axil_rresp;
       s_rdata = axil_rdata;
     end
+  endfunction
+
+  // age of the oldest read that has had no completion beat yet
+  function longint oldest_open_age();
+    longint age = 0;
+    foreach (open_requests[key])
+      if (open_requests[key].first_beat_time < 0 && cycle - open_requests[key].accept_time > age)
+        age = cycle - open_requests[key].accept_time;
+    return age;
   endfunction
 
   // after each edge: take what transferred, then drive the next inputs
@@ -578,7 +598,10 @@ module automatic nqe_tb;
     if (trace) $display("%0d desc beat %0d queue %0d list %0d last %0d", cycle, d.sent, d.queue, d.list, d.last[d.sent]);
     if (core_armed) model.descriptor_beat(cycle, d.beats[d.sent], d.last[d.sent]);
     descriptor_beats++;
-    if (d.sent == 0) d.first_time = cycle;
+    if (d.sent == 0) begin
+      d.first_time = cycle;
+      descriptors_started++;
+    end
     d.sent++;
     desc_stall = 0;
     if (d.sent == d.beats.size()) begin
@@ -1168,9 +1191,12 @@ module automatic nqe_tb;
     desc_stall = 0;
     desc_room_wait = 0;
     descriptors_taken = 0;
+    descriptors_started = 0;
     descriptor_beats = 0;
     desc_idle_cycles = 0;
     desc_wait_cycles = 0;
+    cc_idle_cycles = 0;
+    cc_idle_with_work = 0;
     cqes_forwarded = 0;
     doorbells = 0;
     axil_write_op = null;

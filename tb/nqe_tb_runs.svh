@@ -73,6 +73,8 @@
     longint descriptors_start;
     longint idle_start;
     longint wait_start;
+    longint cc_idle_start;
+    longint cc_work_start;
     longint window = 4000;
     int cpl_figure;
     int sqe_figure;
@@ -95,14 +97,19 @@
     wait_cycles(1000);
 
     beats_start = cc_beats;
-    descriptors_start = descriptors_taken;
+    descriptors_start = descriptors_started;
     idle_start = desc_idle_cycles;
     wait_start = desc_wait_cycles;
+    cc_idle_start = cc_idle_cycles;
+    cc_work_start = cc_idle_with_work;
     wait_cycles(int'(window));
     $display("workload: in the window the IOP had no descriptor to offer in %0d cycles, and one waited for desc_ready in %0d",
              desc_idle_cycles - idle_start, desc_wait_cycles - wait_start);
+    $display("workload: window from cycle %0d to %0d", cycle - window, cycle);
+    $display("workload: pcie_cc idle in %0d cycles of the window, %0d of them with a read open for more than 12 cycles",
+             cc_idle_cycles - cc_idle_start, cc_idle_with_work - cc_work_start);
     cpl_figure = int'((cc_beats - beats_start) * 1000 / window);
-    sqe_figure = int'((descriptors_taken - descriptors_start) * 1000 / window);
+    sqe_figure = int'((descriptors_started - descriptors_start) * 1000 / window);
 
     iop.automatic_mode = 0;
     filler_on = 0;
@@ -465,7 +472,10 @@
   // wraps, back-pressure on doorbells and CQEs, a paused drive, a full queue, disable in mid-traffic
   task automatic run_queues();
     longint taken_start;
+    longint idle_start;
+    longint wait_start;
     int rate;
+    int rate_before;
     longint start;
     descriptor d;
     watchdog_cycles = 30000;
@@ -479,19 +489,29 @@
     for (int q = 0; q < 16; q++) drive[q].completion_delay = 60;
     wait_cycles(3000);
 
-    // drive 5 stops; its queue fills while the others go on
+    // drive 5 stops; its queue fills while the others keep the rate they had before
     rq_ready_percent = 100;
     cqe_ready_percent = 100;
+    cc_ready_percent = 100;
+    iop.max_list_beats = 2;
+    wait_cycles(300);
+    taken_start = descriptors_started;
+    wait_cycles(1000);
+    rate_before = int'(descriptors_started - taken_start);
     drive[5].paused = 1;
     start = cycle;
     while (!s_desc_full[5] && cycle - start < 3000) @(tick);
     if (!s_desc_full[5]) report_error("queues: desc_full[5] never rose with drive 5 paused");
     wait_cycles(100);
-    taken_start = descriptors_taken;
+    taken_start = descriptors_started;
+    idle_start = desc_idle_cycles;
+    wait_start = desc_wait_cycles;
     wait_cycles(1000);
-    rate = int'(descriptors_taken - taken_start);
-    $display("queues: %0d descriptors per 1000 cycles with queue 5 full", rate);
-    if (rate < 245) report_error($sformatf("queues: only %0d descriptors per 1000 cycles while queue 5 is full", rate));
+    rate = int'(descriptors_started - taken_start);
+    $display("queues: %0d descriptors per 1000 cycles before, %0d with queue 5 full; the IOP had none to offer in %0d cycles",
+             rate_before, rate, desc_idle_cycles - idle_start);
+    if (rate * 100 < rate_before * 95)
+      report_error($sformatf("queues: %0d descriptors per 1000 cycles while queue 5 is full, %0d before", rate, rate_before));
 
     // a descriptor for the full queue stalls the stream until drive 5 frees an entry
     iop.automatic_mode = 0;
@@ -714,7 +734,10 @@
     restart_traffic();
     wait_cycles(800);
 
-    // a write whose address and data were taken
+    // a write whose address and data were taken; descriptors pause so that no SQE depends on its outcome
+    iop.automatic_mode = 0;
+    wait_descriptors_out();
+    wait_cycles(20);
     op = new(1, 'h014, 32'h0000_0C0D, 4'hF);
     axil_queue.push_back(op);
     while (!(op.address_done && op.data_done) && op.status == AXIL_WAITING) @(tick);
@@ -727,6 +750,8 @@
     if (value == 32'h0000_0C0D && op.status != AXIL_DONE) model.register_write(cycle, 'h014, 32'h0000_0C0D, 4'hF);
     else if (value != model.register_value('h014))
       report_error($sformatf("cfg reset: BAR_BASE_HI reads %08h, neither old nor written", value));
+    axil_expect('h010, 32'h1234_0000, "cfg reset keeps BAR_BASE_LO");
+    iop.automatic_mode = 1;
     for (int q = 0; q < 16; q++) axil_expect('h100 + 16 * q, doorbell_address(q)[31:0], "cfg reset keeps doorbells");
     axil_expect('h008, 32'h0000_FFFF, "cfg reset keeps QUEUE_ENABLE");
     axil_expect('h00C, 32'h0000_0008, "cfg reset keeps DOORBELL_STRIDE");
