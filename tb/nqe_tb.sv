@@ -389,6 +389,10 @@ module automatic nqe_tb;
         if (s_rvalid && !s_r_fire && (axil_rvalid !== 1'b1 || axil_rresp != s_rresp || axil_rdata != s_rdata))
           report_error("axil: read response changed or withdrawn before it was taken");
       end
+      if (core_gated() && cfg_armed && ((axil_awvalid && axil_awready === 1'b1) || (axil_wvalid && axil_wready === 1'b1) ||
+                                        (axil_arvalid && axil_arready === 1'b1)))
+        report_error($sformatf("core reset: AXI4-Lite transfer accepted while the core is in reset (aw %b%b w %b%b ar %b%b)",
+                               axil_awvalid, axil_awready, axil_wvalid, axil_wready, axil_arvalid, axil_arready));
       s_aw_fire = axil_awvalid && axil_awready === 1'b1;
       s_w_fire = axil_wvalid && axil_wready === 1'b1;
       s_bvalid = axil_bvalid === 1'b1;
