@@ -241,7 +241,7 @@ An uncontended read gives its first beat at edge 7, which leaves one edge of the
 Chunks and the tracker
 ~~~~~~~~~~~~~~~~~~~~~~
 
-A chunk is the part of a read that lies in one 128-byte aligned block, so it has one to four beats of 32 bytes, and PCIe allows a completion to end at each such boundary. The inbound decoder splits a read of any legal length into chunks, one per cycle. Each chunk takes one tracker entry and returns one completion. An Unsupported Request also takes an entry and returns a single beat without data. Chunks of one request complete in address order, and completions of different requests may pass each other.
+A chunk is the part of a read that lies in one 128-byte aligned block, so it has one to four beats of 32 bytes, and PCIe allows a completion to end at each such boundary. The inbound decoder splits a read of any legal length into chunks, one per cycle. Each chunk takes one tracker entry and returns one completion. An Unsupported Request also takes an entry and returns a single beat without data, and for a memory read it leaves at edge 7 like a successful completion. Chunks of one request complete in address order, and completions of different requests may pass each other.
 
 An entry that the output register frees at one edge can be written again at the next. A one-beat chunk then holds its entry from edge 1 to edge 7, seven cycles, so seven live entries are needed to carry one beat per cycle. Longer chunks need fewer entries per beat (a four-beat chunk holds its entry for ten cycles and carries four beats). Full rate must hold while half of the entries are held on hazards, which gives the floor:
 
@@ -259,16 +259,18 @@ Each buffer slot has a landed flag, which the grant of its beat clears and the l
 Grant and bank arbitration
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-One read beat is granted per cycle among all entries, oldest first, into a bank that the builder is not writing in that cycle. The grant and the hazard check on the addressed entry resolve in the same cycle. In a conflict between a builder write and a read in one bank, the write goes first, unless a read lost in that bank at the previous conflict. Each bank has a read-first flag for this. A builder write to a bank for which a read is waiting sets the flag, and the next builder write to that bank is refused once and clears it. The refusal comes from the flag alone, because the builder's accept must not depend on the grant logic, so it also happens when no read wants the bank in that cycle. In the refused cycle the oldest read of that bank takes the grant. A write accepted in a cycle and a read granted in the same cycle reach the bank control registers on the same edge and cannot name the same bank, and the accesses of one bank reach the macro in the order in which they were accepted or granted.
+One read beat is granted per cycle among all entries, oldest first, into a bank that the builder is not writing in that cycle. The grant and the hazard check on the addressed entry resolve in the same cycle. A write accepted in a cycle and a read granted in the same cycle reach the bank control registers on the same edge and cannot name the same bank, and the accesses of one bank reach the macro in the order in which they were accepted or granted.
+
+In a conflict between a builder write and a read in one bank, the write goes first, unless a read lost in that bank at the previous conflict. A read counts as lost only when the write took the bank of the beat that the grant would otherwise have chosen and no other beat could be granted in that cycle, so that a conflict that costs the completion stream nothing does not slow the builder. The builder also waits for a bank that every read left waiting at the end of the last cycle needs, unless a chunk is in the middle of its beats. It never waits two cycles in a row. The accept comes from registers alone, so that the builder's accept does not depend on the grant logic in the same cycle. In a cycle where the builder waits, the oldest read of that bank takes the grant.
 
 One grant per cycle against one beat out per cycle leaves no spare read bandwidth. A cycle without a grant in a saturated workload is a beat lost for good, so the grant must find an eligible beat in each cycle. The interleaving spreads the live chunks' next beats over six banks, of which the builder takes at most one per cycle.
 
 Hazards and held requests
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The builder marks an SQ entry or a PRP slot busy from the edge that takes beat 0 of its descriptor until its last word write is accepted. With at most two commands in flight the busy set has at most four members. In the grant cycle each entry compares them with the PRP slot of its chunk, or with the SQ entries of its next beat and of its last beat. Checking the last beat's entry as well keeps a chunk from reading one SQE while the next one in the same block is being written. A chunk that meets a busy member is held. It drops the beats it has been granted, and the read pipeline kills their landings. Once the member has left the busy set, the chunk reads all of its beats again.
+The builder marks an SQ entry or a PRP slot busy from the edge that takes beat 0 of its descriptor until its last word write is accepted. With at most two commands in flight the busy set has at most four members. In the grant cycle each entry compares them with the PRP slot of its chunk, or with the SQEs of its next beat and of its last beat. A chunk does not begin an SQE or a PRP list that is busy, and does not read the first of its two SQEs while the second is busy. A chunk that began an SQE or a PRP list before it became busy may finish it, because its words stay old until the builder's first write to it is accepted. If a builder write to it is accepted before the chunk has finished, the chunk is held.
 
-A member becomes visible before the first write of its entry is accepted, and the accesses of a bank keep their order. A beat granted before then reads the old word, and a chunk that meets the member reads its beats again after the last write. Each chunk therefore returns each SQE and each PRP list wholly old or wholly new.
+A held chunk drops the beats it has been granted, and the read pipeline kills their landings. Once its entries have left the busy set, it reads all its beats again. A member becomes visible before the first write of its entry is accepted, and the accesses of a bank keep their order, so each chunk returns each SQE and each PRP list wholly old or wholly new.
 
 The later chunks of a held request drop their beats and free their entries, and the decoder stops splitting that request. The held entry keeps the rest of the request (next address and remaining length). When the held chunk has completed, the decoder splits the rest again, ahead of new requests. A held request therefore costs one entry, however long it is.
 
@@ -475,7 +477,7 @@ Known risks
 
 - The completion mux gathers 256-bit read data from six macros spread over about 250 um into one register, in the cycle after the macros' 240 ps clock to output.
 - The corner entry must reach the far port flops and macros within 350 ps of insertion and 80 ps of skew, over two clocks that must also be balanced against each other.
-- One grant per cycle against one beat out per cycle leaves no spare read bandwidth.
-- Under a saturated read load most SQ banks have a waiting read when the builder writes them, so the read-first flag is set after nearly every SQE word and the next write to that bank is refused once. An SQE word then costs about two write cycles, and the four-cycle command pacing has little margin left for list words. The workload run measures the outcome (sqe_per_kcycle).
+- One grant per cycle against one beat out per cycle leaves no spare read bandwidth. A chunk held after some of its beats were granted costs beats that are not made up.
+- The SQE rate has no spare either. The pacing of one descriptor every four cycles is the builder's ceiling, so a builder write that waits for a read costs SQEs unless the word queue absorbs it.
 - M5 to M7 carry both the only upper power grid and the nets that cross the macros.
 - The macro inputs need about 50 ps of hold at each corner, and the macros' views are typical only, so figures that rest on them are estimates.
