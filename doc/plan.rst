@@ -38,7 +38,7 @@ Targets
    * - read latency
      - first completion beat within 8 cycles of the request (read_latency_cycles at most 8)
    * - size
-     - about 50,000 cells at TRACKER_DEPTH = 16
+     - about 50,000 cells at TRACKER_DEPTH = 16, as an estimate
 
 The testbench prints these four figures. cpl_beats_per_kcycle and sqe_per_kcycle come from the workload run, which measures a window of at least 4,000 cycles after the pipeline has filled. In that window the completion sink does not stall pcie_cc and the IOP offers a descriptor in each cycle, and both figures count the same window. held_cpl_beats_per_kcycle comes from the hazard run, with half of the tracker's entries held, and read_latency_cycles from the latency run only.
 
@@ -115,7 +115,7 @@ Modes
 Scan
 ~~~~
 
-The design is fully scanned through 16 chains (scan_in[15:0] to scan_out[15:0]), and the longest chain is at most 10% longer than the shortest. At TRACKER_DEPTH = 16 there are about 20,000 flops, of which 16,384 are the tracker's buffer (16 entries x 4 beats x 256 bits), so a chain holds about 1,250 flops.
+The design is fully scanned through 16 chains (scan_in[15:0] to scan_out[15:0]), and the longest chain is at most 10% longer than the shortest. The first synthesis at TRACKER_DEPTH = 16 has 25,063 flops, of which 16,384 are the tracker's buffer (16 entries x 4 beats x 256 bits), so a chain holds about 1,570 flops.
 
 The cfg_clk flops are too few for a chain of their own. One chain therefore starts with them and continues into core_clk flops behind a lockup latch (DLLx1_ASAP7_75t_R, clocked by cfg_clk and transparent while it is low). The latch holds the last cfg_clk bit for half a shift cycle, which covers the skew between the two trees when both carry the shift clock. Reset synchronizer flops are not scanned, and no chain ends on one.
 
@@ -344,9 +344,9 @@ The outline is a rectangle of 1.5:1, wider than tall. Its area is set by 46% sta
 
    core area = (A + 19,567) / 0.46, width = sqrt(1.5 x core area), height = width / 1.5
 
-The planned A of about 10,000 um2 gives 29,567 / 0.46 = 64,276 um2, about 310 x 207 um. The flops alone take about 7,300 um2 of that (20,000 SDFHx1 cells of 0.36 um2), so the first synthesis is likely to raise A, and the outline follows it.
+The planned A of about 10,000 um2 gives 29,567 / 0.46 = 64,276 um2, about 310 x 207 um. The first synthesis at TRACKER_DEPTH = 16 gave A = 11,882 um2 (77,120 cells, 25,063 of them flops), which gives 31,449 / 0.46 = 68,367 um2, about 320 x 214 um. The floorplan computes the outline from the synthesized netlist, so it follows the RTL. The scan flops, swapped in after the outline is set, add about 1,800 um2 (0.073 um2 a flop), and the tree, hold buffers and repair add more within the 54% left.
 
-The macro band also sets a floor on the width. The four pairs are 2 x 16.72 + 3 x (2 x 33.25) + 4 x 16 = 296.9 um wide with their channels, and the two ends and the three gaps between the backs of pairs take at least 3 um each, so the core is at least 311.9 um wide. Below about 10,270 um2 of cells the band, not the utilization, sets the width, and utilization starts just under 46%.
+The macro band also sets a floor on the width. The four pairs are 2 x 16.72 + 3 x (2 x 33.25) + 4 x 16 = 296.9 um wide with their channels, and the two ends and the three gaps between the backs of pairs take at least 3 um each, so the core is at least 311.9 um wide. Below about 10,270 um2 of cells the band, not the utilization, sets the width, and utilization starts just under 46%. At the first synthesis's size the utilization sets it, and the gaps are about 4.7 um.
 
 Bands
 ~~~~~
@@ -358,7 +358,7 @@ Bands
      - Height
      - Contents
    * - north
-     - about 71 um
+     - the rest, 78 um at 214 um
      - PCIe port registers, inbound decoder, tracker with its buffer, completion mux register, completion generator, doorbell output
    * - middle
      - 84 um
@@ -367,7 +367,7 @@ Bands
      - 52 um
      - builder, CQ monitor under the CQ pair, register interface toward the east edge, clock and reset entry at the southwest corner
 
-The macro band starts 52 um above the south edge of the core, and 52 + 84 + 71 = 207 um. The tracker's buffer and its read mux, about 60% of the cells, sit in the north band beside the PCIe pins, so that band is the taller one.
+The macro band starts 52 um above the south edge of the core, so the north band is 214 - 52 - 84 = 78 um tall at the first synthesis's outline (71 um at the planned one). The tracker's buffer and its read mux, the bulk of the cell area, sit in the north band beside the PCIe pins, so that band is the taller one.
 
 Macros
 ~~~~~~
@@ -408,7 +408,7 @@ Pins
      - Pins
    * - north
      - pcie_cq\_, pcie_cc\_, pcie_rq\_
-     - 323 + 317 + 130 = 770 over 310 um
+     - 323 + 317 + 130 = 770 over 320 um
    * - south, within 20 um of the southwest corner
      - core_clk, cfg_clk, core_rst_n, cfg_rst_n
      - 4
@@ -417,17 +417,17 @@ Pins
      - 276 + 134 = 410
    * - east
      - axil\_
-     - 114 over 207 um
+     - 114 over 214 um
    * - west
      - scan_in, scan_out, scan_en, test_mode
      - 34
 
-The north edge is the densest, at one pin per 0.4 um, or one per eight M5 tracks.
+The north edge is the densest, at one pin per 0.42 um, or one per eight M5 tracks.
 
 Power grid
 ----------
 
-The standard cell rails are on M1 and M2. Straps run on M5 (vertical, 5.4 um pitch) and M6 (horizontal, 5.4 um pitch), and the top straps on M7 (vertical), which the supply reaches from bumps. The bumps are 16 um pads on a 50 um pitch for each rail, with the VDD and VSS arrays offset by 25 um in both directions and centred on the die, so about 25 bumps of each rail stand over a 310 x 207 um core. The M7 straps alternate between VDD and VSS every 5 um and are aligned so that a strap of each rail runs under the centre of each bump column of that rail. Each M7 strap of a bump's net under the pad is a feed point every 4 um along the pad, and these feed points are given to the IR analysis. The M5 straps of the core grid cross each macro and drop onto its M4 supply rails.
+The standard cell rails are on M1 and M2. Straps run on M5 (vertical, 5.4 um pitch) and M6 (horizontal, 5.4 um pitch), and the top straps on M7 (vertical), which the supply reaches from bumps. The bumps are 16 um pads on a 50 um pitch for each rail, with the VDD and VSS arrays offset by 25 um in both directions and centred on the die, so about 25 bumps of each rail stand over a 320 x 214 um core. The M7 straps alternate between VDD and VSS every 5 um and are aligned so that a strap of each rail runs under the centre of each bump column of that rail. Each M7 strap of a bump's net under the pad is a feed point every 4 um along the pad, and these feed points are given to the IR analysis. The M5 straps of the core grid cross each macro and drop onto its M4 supply rails.
 
 For IR, each 256x256 macro draws 4 mW and each 256x128 macro 2.5 mW, 29 mW in all. The logic's power comes from the workload run's activity.
 
@@ -436,7 +436,7 @@ The static drop must stay within 3% on each rail. The drops of the chip's grid a
 Clock plan
 ----------
 
-Both clocks enter at the southwest corner, beside the IOP's clock root. Most flops, the macros and the PCIe pins lie toward the northeast, and the farthest port flops are about 310 + 207 = 517 um of Manhattan distance from the entry.
+Both clocks enter at the southwest corner, beside the IOP's clock root. Most flops, the macros and the PCIe pins lie toward the northeast, and the farthest port flops are about 320 + 214 = 534 um of Manhattan distance from the entry.
 
 The core_clk tree starts with a trunk on M6 and M7 with a non-default rule, from the corner to the centroid of the tracker, and the tree is built below it. The macros' clock pins are taken off the net while the tree is built and then joined to the nearest leaf, so that each macro is clocked with the registers around it and not by a macro tree of its own. Each register group sits behind one gate stage, and the gate stage counts in the insertion budget. At TRACKER_DEPTH = 16 the buffer has 64 gates, and each drives 256 flops through a separate leaf tree, because 256 flops (about 118 fF) are far above any ICG's maximum load.
 
@@ -450,7 +450,7 @@ The core_clk tree starts with a trunk on M6 and M7 with a non-default rule, from
      - about 330 um
      - 140 ps
    * - branches to the gates
-     - up to 190 um
+     - up to 200 um
      - 70 ps
    * - gate stage
      -
@@ -462,7 +462,7 @@ The core_clk tree starts with a trunk on M6 and M7 with a non-default rule, from
      -
      - 30 ps
    * - total
-     - about 520 um
+     - about 530 um
      - 350 ps
 
 The cfg_clk tree reaches about 150 flops at the east edge and is balanced to the mean insertion of core_clk, so that both clocks meet the 80 ps skew target together. The trial tree on the first placement checks each share. The clock insertion and skew script measures both trees on the routed design, at each corner and in both modes.
