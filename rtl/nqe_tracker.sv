@@ -70,7 +70,9 @@ module nqe_tracker #(
   logic control_clk;
 
   logic [DEPTH-1:0] valid;
+  logic [DEPTH-1:0] valid_next;
   logic [DEPTH-1:0] rest;
+  logic [DEPTH-1:0] rest_next;
   logic [DEPTH-1:0] started;
   logic [DEPTH-1:0] held;
   logic [DEPTH-1:0] held_once;
@@ -110,7 +112,6 @@ module nqe_tracker #(
     end
   end
 
-  assign free_any = ~&valid;
   assign alloc = free_pick & {DEPTH{alloc_valid}};
   // an unsupported request waits as a one-beat chunk would, so every read
   // completes at the same edge when uncontended
@@ -166,7 +167,6 @@ module nqe_tracker #(
     end
   end
 
-  assign rest_valid = |(valid & rest);
   assign rest_free = rest_pick & {DEPTH{rest_take}};
 
   always_comb begin
@@ -187,6 +187,30 @@ module nqe_tracker #(
   end
 
   // entry state
+  always_comb begin
+    for (int e = 0; e < DEPTH; e++) begin
+      if (alloc[e]) begin
+        valid_next[e] = 1'b1;
+      end else if (drop[e] | rest_free[e] | (finish[e] & ~to_rest[e])) begin
+        valid_next[e] = 1'b0;
+      end else begin
+        valid_next[e] = valid[e];
+      end
+      rest_next[e] = ~alloc[e] & (rest[e] | to_rest[e]);
+    end
+  end
+
+  // the decoder's ready path starts from these two flags, kept one cycle ahead
+  always_ff @(posedge control_clk) begin
+    if (reset) begin
+      free_any <= 1'b1;
+      rest_valid <= 1'b0;
+    end else begin
+      free_any <= ~&valid_next;
+      rest_valid <= |(valid_next & rest_next);
+    end
+  end
+
   always_ff @(posedge control_clk) begin
     for (int e = 0; e < DEPTH; e++) begin
       if (reset) begin
@@ -194,11 +218,7 @@ module nqe_tracker #(
         held[e] <= 1'b0;
         hold_pulse[e] <= 1'b0;
       end else begin
-        if (alloc[e]) begin
-          valid[e] <= 1'b1;
-        end else if (drop[e] | rest_free[e] | (finish[e] & ~to_rest[e])) begin
-          valid[e] <= 1'b0;
-        end
+        valid[e] <= valid_next[e];
         if (alloc[e] | release_hold[e]) begin
           held[e] <= 1'b0;
         end else if (hold[e]) begin
@@ -211,16 +231,13 @@ module nqe_tracker #(
 
   always_ff @(posedge control_clk) begin
     for (int e = 0; e < DEPTH; e++) begin
+      rest[e] <= rest_next[e];
       if (alloc[e]) begin
-        rest[e] <= 1'b0;
         started[e] <= 1'b0;
         held_once[e] <= 1'b0;
         next_slot[e] <= alloc_word[1:0];
         done_age[e] <= 4'b0000;
       end else begin
-        if (to_rest[e]) begin
-          rest[e] <= 1'b1;
-        end
         if (pick[e]) begin
           started[e] <= 1'b1;
         end
