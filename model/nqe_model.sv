@@ -52,6 +52,7 @@ package nqe_model_pkg;
     longint commit_time;
     bit orphan;
     bit [47:0] bar_base;
+    bit [47:0] bar_base_alternate;
     bit [31:0] sqe [16];
     bit [31:0] prp [32];
     unit_version sq_version;
@@ -111,7 +112,14 @@ package nqe_model_pkg;
     bit [63:0] sq_doorbell [16];
     bit [63:0] previous_sq_doorbell [16];
     bit [15:0] previous_stride;
+    bit [47:0] previous_bar_base;
     longint config_change_time;
+
+    // a register write whose address and data were taken but whose response is still to come
+    bit write_open;
+    bit [63:0] pending_sq_doorbell [16];
+    bit [15:0] pending_stride;
+    bit [47:0] pending_bar_base;
     longint disable_time [16];
 
     // counters
@@ -193,7 +201,9 @@ package nqe_model_pkg;
       stride = 16'h0004;
       previous_stride = 16'h0004;
       bar_base = 0;
+      previous_bar_base = 0;
       config_change_time = -100;
+      write_open = 0;
       for (int q = 0; q < 16; q++) begin
         sq_doorbell[q] = 0;
         previous_sq_doorbell[q] = 0;
@@ -328,10 +338,48 @@ package nqe_model_pkg;
       return {11'h0, 5'(tracker_depth), 14'h0, slots_free() <= 0, 1'b0};
     endfunction
 
+    // the new values of the registers that shape traffic, once this write has applied
+    function void register_write_begin(longint t, int address, bit [31:0] value, bit [3:0] strobe);
+      bit [31:0] merged;
+      int q = (address - 'h100) / 16;
+      if (write_response(address) != 2'b00) return;
+      pending_stride = stride;
+      pending_bar_base = bar_base;
+      for (int k = 0; k < 16; k++) pending_sq_doorbell[k] = sq_doorbell[k];
+      case (address)
+        'h00C: begin
+          merged = apply_strobe({16'h0, stride}, value, strobe);
+          pending_stride = {merged[15:2], 2'b00};
+        end
+        'h010: begin
+          merged = apply_strobe({bar_base[15:0], 16'h0}, value, strobe);
+          pending_bar_base[15:0] = merged[31:16];
+        end
+        'h014: pending_bar_base[47:16] = apply_strobe(bar_base[47:16], value, strobe);
+        default:
+          if (address >= 'h100 && address < 'h200 && !address[3]) begin
+            if (address[3:0] == 0) begin
+              merged = apply_strobe({sq_doorbell[q][31:2], 2'b00}, value, strobe);
+              pending_sq_doorbell[q][31:0] = {merged[31:2], 2'b00};
+            end else begin
+              pending_sq_doorbell[q][63:32] = apply_strobe(sq_doorbell[q][63:32], value, strobe);
+            end
+          end
+      endcase
+      write_open = 1;
+      if (pending_bar_base != bar_base)
+        for (int k = 0; k < 16; k++) begin
+          command_list pending = uncommitted[k];
+          foreach (pending.items[i]) pending.items[i].bar_base_alternate = pending_bar_base;
+        end
+    endfunction
+
     function void register_write(longint t, int address, bit [31:0] value, bit [3:0] strobe);
       bit [31:0] merged;
       int q;
+      write_open = 0;
       if (write_response(address) != 2'b00) return;
+      previous_bar_base = bar_base;
       case (address)
         'h008: begin
           merged = apply_strobe({16'h0, queue_enable}, value, strobe);
@@ -692,12 +740,26 @@ package nqe_model_pkg;
     // the SQE read back names the slot that the builder gave the command: -1 if it names none, -2 if it is not
     // this command's SQE at all
     function int slot_named(unit_version v, int offsets [$], bit [31:0] values [$], output string why);
+      command_record c = commands_by_id(v.command);
+      int slot = slot_named_with(c, c.bar_base, offsets, values, why);
+      if (slot == -2 && c.bar_base_alternate != c.bar_base) begin
+        string other;
+        slot = slot_named_with(c, c.bar_base_alternate, offsets, values, other);
+        if (slot != -2) begin
+          c.bar_base = c.bar_base_alternate;
+          why = "";
+        end
+      end
+      return slot;
+    endfunction
+
+    function int slot_named_with(command_record c, bit [47:0] base, int offsets [$], bit [31:0] values [$],
+                                 output string why);
       int slot = -1;
       bit [31:0] low = 0;
       bit [31:0] high = 0;
       bit have_low = 0;
       bit have_high = 0;
-      command_record c = commands_by_id(v.command);
       why = "";
       foreach (offsets[i]) begin
         if (offsets[i] == 0) slot = values[i][30:24];
@@ -705,7 +767,7 @@ package nqe_model_pkg;
         if (offsets[i] == 9) begin high = values[i]; have_high = 1; end
       end
       if (slot < 0 && have_low) begin
-        bit [31:0] delta = low - {c.bar_base[15:0], 16'h8000};
+        bit [31:0] delta = low - {base[15:0], 16'h8000};
         if (delta[6:0] != 0 || delta >= 128 * 128) begin
           why = $sformatf("SQ queue %0d entry %0d: PRP entry 2 %08h is no slot address", c.queue, c.entry, low);
           return -2;
@@ -713,11 +775,11 @@ package nqe_model_pkg;
         slot = delta / 128;
       end
       if (slot < 0) return -1;
-      if (have_low && low != {c.bar_base[15:0], 16'h0} + 32'h8000 + slot * 128) begin
+      if (have_low && low != {base[15:0], 16'h0} + 32'h8000 + slot * 128) begin
         why = $sformatf("SQ queue %0d entry %0d: PRP entry 2 low %08h does not address slot %0d", c.queue, c.entry, low, slot);
         return -2;
       end
-      if (have_high && high != c.bar_base[47:16]) begin
+      if (have_high && high != base[47:16]) begin
         why = $sformatf("SQ queue %0d entry %0d: PRP entry 2 high %08h is not BAR_BASE_HI", c.queue, c.entry, high);
         return -2;
       end
@@ -939,6 +1001,9 @@ package nqe_model_pkg;
           c.iop_tag = data[31:24];
           c.first_time = t;
           c.bar_base = bar_base;
+          if (write_open) c.bar_base_alternate = pending_bar_base;
+          else if (t <= config_change_time + 2) c.bar_base_alternate = previous_bar_base;
+          else c.bar_base_alternate = bar_base;
           c.beats = 1;
           for (int k = 0; k < 8; k++) c.sqe[k] = data[32 * k +: 32];
           c.sqe[0][31:16] = {c.list, 7'h0, c.iop_tag};
@@ -1007,6 +1072,24 @@ package nqe_model_pkg;
 
     // requester requests (doorbells)
 
+    // queue and kind of a doorbell address, under the configuration in force when it was presented
+    function int doorbell_queue(bit [63:0] address, longint presented, output bit cq);
+      int q = -1;
+      cq = 0;
+      for (int k = 0; k < 16; k++) begin
+        if (address == sq_doorbell[k]) begin q = k; cq = 0; end
+        else if (address == sq_doorbell[k] + stride) begin q = k; cq = 1; end
+        else if (write_open && address == pending_sq_doorbell[k]) begin q = k; cq = 0; end
+        else if (write_open && address == pending_sq_doorbell[k] + pending_stride) begin q = k; cq = 1; end
+        else if (presented <= config_change_time + 2 && address == previous_sq_doorbell[k]) begin q = k; cq = 0; end
+        else if (presented <= config_change_time + 2 && address == previous_sq_doorbell[k] + previous_stride) begin
+          q = k;
+          cq = 1;
+        end
+      end
+      return q;
+    endfunction
+
     // presented: the cycle in which the beat first became valid
     function void doorbell(longint t, longint presented, bit [127:0] beat);
       bit [63:0] address = beat[63:0];
@@ -1017,12 +1100,7 @@ package nqe_model_pkg;
         fail($sformatf("pcie_rq: malformed doorbell %032h", beat));
         return;
       end
-      for (int k = 0; k < 16; k++) begin
-        if (address == sq_doorbell[k]) begin q = k; cq = 0; end
-        else if (address == sq_doorbell[k] + stride) begin q = k; cq = 1; end
-        else if (t <= config_change_time + 4 && address == previous_sq_doorbell[k]) begin q = k; cq = 0; end
-        else if (t <= config_change_time + 4 && address == previous_sq_doorbell[k] + previous_stride) begin q = k; cq = 1; end
-      end
+      q = doorbell_queue(address, presented, cq);
       if (q < 0) begin
         fail($sformatf("pcie_rq: doorbell to %016h, which is no queue's doorbell", address));
         return;

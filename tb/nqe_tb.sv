@@ -710,9 +710,13 @@ module automatic nqe_tb;
     doorbells++;
     if (trace) $display("%0d doorbell %016h value %0d", cycle, address, value);
     model.doorbell(cycle, rq_present_time, s_rq_data);
-    for (int q = 0; q < 16; q++) begin
-      if (address == model.sq_doorbell[q]) drive[q].sq_doorbell(value);
-      else if (address == model.sq_doorbell[q] + model.stride) drive[q].cq_doorbell(value);
+    begin
+      bit cq;
+      int q = model.doorbell_queue(address, rq_present_time, cq);
+      if (q >= 0) begin
+        if (cq) drive[q].cq_doorbell(value);
+        else drive[q].sq_doorbell(value);
+      end
     end
   endfunction
 
@@ -776,7 +780,10 @@ module automatic nqe_tb;
       axil_op op = axil_write_op;
       if (s_aw_fire) op.address_done = 1;
       if (s_w_fire) op.data_done = 1;
-      if ((s_aw_fire || s_w_fire) && op.address_done && op.data_done) op.accept_time = cycle;
+      if ((s_aw_fire || s_w_fire) && op.address_done && op.data_done) begin
+        op.accept_time = cycle;
+        if (core_armed && !core_gated()) model.register_write_begin(cycle, op.address, op.data, op.strobe);
+      end
       if (s_b_fire) begin
         if (!(op.address_done && op.data_done))
           report_error("axil: write response before address and data were taken");

@@ -553,6 +553,14 @@
     enable_queues(16'hFFFF);
     wait_cycles(1500);
 
+    // doorbell addresses and the BAR base change under traffic
+    axil_write('h00C, 32'h0000_0010);
+    axil_write('h100 + 16 * 2, 32'h0077_7000);
+    wait_cycles(200);
+    axil_write('h014, 32'h0000_00CD);
+    axil_write('h010, 32'h4321_0000);
+    wait_cycles(800);
+
     // doorbells under heavy back-pressure, so that they merge
     rq_ready_percent = 10;
     wait_cycles(800);
