@@ -148,6 +148,7 @@ module automatic nqe_tb;
   bit [3:0] cfg_low;
   bit core_armed;
   bit cfg_armed;
+  int axil_ready_seen;
   longint core_reset_act_time;
   longint core_release_time;
   longint cfg_reset_act_time;
@@ -271,6 +272,8 @@ module automatic nqe_tb;
   endfunction
 
   function void print_summary();
+    if (axil_ready_seen > 1)
+      $display("BENCH FAIL: an AXI4-Lite ready was high during core reset in %0d cycles", axil_ready_seen);
     $display("run %s: %0d cycles, %0d completion beats, %0d descriptors, %0d CQEs, %0d doorbells, %0d core resets, %0d cfg resets",
              test, cycle, cc_beats, descriptors_taken, cqes_forwarded, doorbells, core_resets, cfg_resets);
   endfunction
@@ -303,9 +306,11 @@ module automatic nqe_tb;
           pcie_rq_tvalid !== 1'b0 || cqe_valid !== 1'b0)
         report_error($sformatf("core reset: cq_tready=%b desc_ready=%b cc_tvalid=%b rq_tvalid=%b cqe_valid=%b, expected all low",
                                pcie_cq_tready, desc_ready, pcie_cc_tvalid, pcie_rq_tvalid, cqe_valid));
-      if (cfg_armed && (axil_awready !== 1'b0 || axil_wready !== 1'b0 || axil_arready !== 1'b0))
-        report_error($sformatf("core reset: AXI4-Lite ready high (awready %b wready %b arready %b) with core_rst_n low at the last edges %b, cfg_clk %b",
+      if (cfg_armed && (axil_awready !== 1'b0 || axil_wready !== 1'b0 || axil_arready !== 1'b0)) begin
+        axil_ready_seen++;
+        if (axil_ready_seen == 1) report_error($sformatf("core reset: AXI4-Lite ready high (awready %b wready %b arready %b) with core_rst_n low at the last edges %b, cfg_clk %b",
                                axil_awready, axil_wready, axil_arready, core_low, cfg_clk));
+      end
     end
     if (cfg_gated()) begin
       if (axil_awready !== 1'b0 || axil_wready !== 1'b0 || axil_arready !== 1'b0 ||
@@ -343,7 +348,12 @@ module automatic nqe_tb;
       cc_idle_cycles++;
       if (oldest_open_age() > 12) begin
         cc_idle_with_work++;
-        if (trace) $display("%0d cc idle with a request open for %0d cycles", cycle, oldest_open_age());
+        if (trace)
+          foreach (open_requests[key])
+            if (open_requests[key].first_beat_time < 0 && cycle - open_requests[key].accept_time > 12)
+              $display("%0d cc idle: request at dword %0h length %0d from %04h open since %0d", cycle,
+                       open_requests[key].address, open_requests[key].length, open_requests[key].requester_id,
+                       open_requests[key].accept_time);
       end
     end
     s_cc_data = pcie_cc_tdata;
@@ -510,8 +520,13 @@ module automatic nqe_tb;
     entry = rng.range(0, filler_entries - 1);
     case (filler_kind)
       0: begin
+        // a 128-byte block whose two entries sit behind the tail that the last doorbell showed, so that the
+        // builder is not writing it: a drive reads only entries that were rung in
+        int tail = drive[q].sq_tail_seen;
+        int block = ((tail - 2 - 2 * rng.range(0, 5) + 64) % 32) / 2;
+        if ((tail - (2 * block + 1) - 1 + 64) % 32 > 14) block = (block + 15) % 16;
         length = 32;
-        offset = (entry / 2) * 32;
+        offset = block * 32;
       end
       default: begin
         case (rng.range(0, 5))
@@ -1161,6 +1176,7 @@ module automatic nqe_tb;
     cfg_low = 0;
     core_armed = 0;
     cfg_armed = 0;
+    axil_ready_seen = 0;
     core_reset_act_time = -1;
     core_release_time = -1;
     cfg_reset_act_time = -1;

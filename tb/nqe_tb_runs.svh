@@ -329,7 +329,8 @@
     int ur_addresses [8] = '{'h3000, 'h3456, 'h3800, 'h3FFF, 'h1FFF, 'h2FFC, 'h37F0, 'h3FF0};
     int unmapped [7] = '{'h018, 'h01C, 'h034, 'h0FC, 'h200, 'h7FC, 'hFFFC};
     watchdog_cycles = 20000;
-    start_run(1, 16'h000F);
+    start_run(1, 16'h001F);
+    iop.allowed[4] = 0;
     cc_ready_percent = 80;
     iop.list_percent = 50;
     iop.automatic_mode = 1;
@@ -375,6 +376,16 @@
     begin
       cq_packet p = script_write(TYPE_MEM_WRITE, 'h3014, 8);
       p.keep[1][0] = 0;
+      send_packet(p);
+    end
+    // queue 4 is idle: a write whose first beat holds two whole CQEs with the expected phase and whose
+    // second beat misses a lane must leave nothing to forward
+    begin
+      bit [31:0] dwords [$];
+      cq_packet p;
+      for (int i = 0; i < 12; i++) dwords.push_back(i % 4 == 3 ? 32'h0001_0000 : (i % 4 == 2 ? 32'h0004_0000 : rng.next()));
+      p = script_write(TYPE_MEM_WRITE, 'h3000 + 4 * 128, 12, dwords);
+      p.keep[1][2] = 0;
       send_packet(p);
     end
     send_packet(script_write(TYPE_MEM_WRITE, 'h3000 + 12 * 128, 4));
