@@ -97,13 +97,18 @@ foreach lib [concat $mapping_libs $sram_libs $kit_libs] {
 }
 tee -q -o $stage_dir/synth_stat.txt stat {*}$stat_libs
 tee -q -o $stage_dir/synth_stat.json stat -json {*}$stat_libs
+tee -q -o $stage_dir/synth_cells.json stat -json {*}$stat_libs t:*_ASAP7_75t_*
 
 # the liberty reader's messages come ahead of the json
-set channel [open $stage_dir/synth_stat.json]
-set text [read $channel]
-close $channel
-set stat [json::json2dict [string range $text [string first "\n\{" $text] end]]
-set totals [dict get $stat design]
+proc read_stat {path} {
+    set channel [open $path]
+    set text [read $channel]
+    close $channel
+    set modules [dict get [json::json2dict [string range $text [string first "\n\{" $text] end]] modules]
+    return [dict get $modules "\\$::top"]
+}
+set totals [read_stat $stage_dir/synth_stat.json]
+set cell_area [dict get [read_stat $stage_dir/synth_cells.json] area]
 set counts [dict get $totals num_cells_by_type]
 set cells 0
 set flops 0
@@ -126,7 +131,8 @@ puts $summary "cells $cells (standard cells $standard, macros [dict get $by_flav
 puts $summary "cells without buffers and ties [expr {$cells - $buffers}]"
 puts $summary "flip-flops $flops"
 puts $summary "clock gates [expr {[dict exists $counts ICGx1_ASAP7_75t_R] ? [dict get $counts ICGx1_ASAP7_75t_R] : 0}]"
-puts $summary [format "area %.1f um2" [dict get $totals area]]
+puts $summary [format "area %.1f um2: standard cells %.1f, macros %.1f" [dict get $totals area] $cell_area \
+    [expr {[dict get $totals area] - $cell_area}]]
 foreach flavour {L SL R} {
     puts $summary [format "%s cells %d (%.1f%% of standard cells)" \
         [dict get {L LVT SL SLVT R RVT} $flavour] [dict get $by_flavour $flavour] \

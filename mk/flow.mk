@@ -11,8 +11,8 @@ FORCE:
 
 # A stage reruns when the content of its inputs changes, not their dates: its
 # stamp holds their hashes (and any settings) and is rewritten only when these differ.
-content_stamp = mkdir -p $(@D) && { sha256sum $(1) && echo '$(2)'; } > $@.new && \
-	{ cmp -s $@.new $@ && rm -f $@.new || mv $@.new $@; }
+content_stamp = mkdir -p $(@D) && { sha256sum $(1) && echo '$(2)'; } > $@.$$$$ && \
+	{ cmp -s $@.$$$$ $@ && rm -f $@.$$$$ || mv $@.$$$$ $@; }
 
 # derived stack
 stack_inputs = scripts/derive_stack.tcl \
