@@ -175,8 +175,10 @@ Handling of requests
      - one completion with Unsupported Request, after its last beat
    * - memory write in the CQ region, 16-byte aligned, a multiple of 4 dwords long, every CQE complete in tkeep, and ending within the region
      - each CQE is written to its CQ entry
-   * - memory write in the CQ region that breaks one of these rules
+   * - memory write in the CQ region that is not 16-byte aligned, not a multiple of 4 dwords long, or not ending within the region
      - dropped whole and counted in CQE_DROP_COUNT
+   * - memory write in the CQ region with a CQE incomplete in tkeep, or with beats that do not match its length
+     - the beat where the fault is seen and the rest of the write are dropped, the CQEs of earlier beats stay written, and the write is counted once in CQE_DROP_COUNT
    * - CQE write to a queue that is disabled
      - that CQE is dropped and counted in CQE_DROP_COUNT
    * - memory write outside the CQ region, or a message
