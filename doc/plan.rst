@@ -197,6 +197,15 @@ Units
      - wrappers of the macros, the ICG cells and the reset synchronizers
      -
 
+Inbound decoder
+---------------
+
+The request register at the north pins takes a beat whenever the decoder can use it. pcie_cq_tready is low while the tracker has no free entry, while a read is being split or the rest of a held request waits to be split, while the CQ monitor clears entries, and during core reset. A beat with the first-beat flag starts a new request, even inside one, and the request cut short is abandoned without a completion or a count. A beat without the flag outside a request is discarded, which after a core reset discards the rest of a request that the controller had begun. A memory read whose first beat lacks tlast is served from its header, and the rest of its packet is discarded.
+
+Each read chunk, and each Unsupported Request, is written into a tracker entry one edge after it leaves the request register or the split state. For a memory read the Unsupported Request leaves at edge 7 like a successful completion. For types 2 to 11 the entry is written after the request's last beat, and the completion leaves seven edges after that beat.
+
+The CQE write rules that the header decides (16-byte alignment, a multiple of four dwords, an end within the CQ region) are known on the first beat and drop a request whole. A CQE incomplete in tkeep, or a beat beyond the request's length, is seen only on its own beat. A write of up to 1,024 dwords cannot be held back until its last beat, because the CQ monitor takes CQE writes as they come, so the decoder drops that beat and the rest of the request, and the CQEs of earlier beats stay written. The request is counted once. The two CQEs of a beat belong to one queue, and a beat for a disabled queue is dropped.
+
 Read path
 ---------
 
@@ -236,12 +245,12 @@ Edges are counted on core_clk from the edge that accepts the request beat.
      - output register, first beat valid on pcie_cc
      - north band, at the pins
 
-An uncontended read gives its first beat at edge 7, which leaves one edge of the eight that the requirement allows. A beat granted at edge G is in its buffer slot from edge G + 4.
+An uncontended read gives its first beat at edge 7, which leaves one edge of the eight that the requirement allows. A beat granted at edge G is in its buffer slot from edge G + 4. The generator chooses a chunk in the cycle before edge T - 1 and loads its first beat's slot into a stage register at edge T - 1, so that the 64:1 buffer read is the only logic in front of the output register.
 
 Chunks and the tracker
 ~~~~~~~~~~~~~~~~~~~~~~
 
-A chunk is the part of a read that lies in one 128-byte aligned block, so it has one to four beats of 32 bytes, and PCIe allows a completion to end at each such boundary. The inbound decoder splits a read of any legal length into chunks, one per cycle. Each chunk takes one tracker entry and returns one completion. An Unsupported Request also takes an entry and returns a single beat without data, and for a memory read it leaves at edge 7 like a successful completion. Chunks of one request complete in address order, and completions of different requests may pass each other.
+A chunk is the part of a read that lies in one 128-byte aligned block, so it has one to four beats of 32 bytes, and PCIe allows a completion to end at each such boundary. The inbound decoder splits a read of any legal length into chunks, one per cycle. Each chunk takes one tracker entry and returns one completion. An Unsupported Request also takes an entry and returns a single beat without data. Chunks of one request complete in address order, and completions of different requests may pass each other.
 
 An entry that the output register frees at one edge can be written again at the next. A one-beat chunk then holds its entry from edge 1 to edge 7, seven cycles, so seven live entries are needed to carry one beat per cycle. Longer chunks need fewer entries per beat (a four-beat chunk holds its entry for ten cycles and carries four beats). Full rate must hold while half of the entries are held on hazards, which gives the floor:
 
@@ -268,11 +277,11 @@ One grant per cycle against one beat out per cycle leaves no spare read bandwidt
 Hazards and held requests
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The builder marks an SQ entry or a PRP slot busy from the edge that takes beat 0 of its descriptor until its last word write is accepted. With at most two commands in flight the busy set has at most four members. In the grant cycle each entry compares them with the PRP slot of its chunk, or with the SQEs of its next beat and of its last beat. A chunk does not begin an SQE or a PRP list that is busy, and does not read the first of its two SQEs while the second is busy. A chunk that began an SQE or a PRP list before it became busy may finish it, because its words stay old until the builder's first write to it is accepted. If a builder write to it is accepted before the chunk has finished, the chunk is held.
+The builder marks an SQ entry or a PRP slot busy from the edge that takes beat 0 of its descriptor until its last word write is accepted. With at most two commands in flight the busy set has at most four members. In each cycle each entry with beats left compares them with the PRP slot of its chunk, or with the SQEs of its next beat and of its last beat. A chunk does not begin an SQE or a PRP list that is busy, and does not read the first of its two SQEs while the second is busy. A chunk that began an SQE or a PRP list before it became busy may finish it, because its words stay old until the builder's first write to it is accepted. If a builder write to it is accepted before the chunk has finished, the chunk is held.
 
-A held chunk drops the beats it has been granted, and the read pipeline kills their landings. Once its entries have left the busy set, it reads all its beats again. A member becomes visible before the first write of its entry is accepted, and the accesses of a bank keep their order, so each chunk returns each SQE and each PRP list wholly old or wholly new.
+A held chunk drops the beats it has been granted, and the read pipeline kills their landings at each stage. It keeps its entry, and once neither its next nor its last entry is busy, it reads all its beats again from the first. A chunk that waits on a busy entry before its first grant counts as held too. A member becomes visible before the first write of its entry is accepted, and the accesses of a bank keep their order, so each chunk returns each SQE and each PRP list wholly old or wholly new.
 
-The later chunks of a held request drop their beats and free their entries, and the decoder stops splitting that request. The held entry keeps the rest of the request (next address and remaining length). When the held chunk has completed, the decoder splits the rest again, ahead of new requests. A held request therefore costs one entry, however long it is.
+The later chunks of a held request drop their beats and free their entries one cycle after the hold, and the decoder stops splitting that request in the same cycle. The held entry keeps the rest of the request, whose start and length follow from its own header. When the held chunk's last beat has left, the entry stays occupied until the decoder takes the rest, ahead of new requests once it has finished the request it is splitting. A held request therefore costs one entry, however long it is. The decoder splits one request at a time, so the chunks of a request take consecutive allocations.
 
 Command builder
 ---------------
