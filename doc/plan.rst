@@ -200,7 +200,7 @@ Units
 Inbound decoder
 ---------------
 
-The request register at the north pins takes a beat whenever the decoder can use it. pcie_cq_tready is low while the tracker has no free entry, while a read is being split or the rest of a held request waits to be split, while the CQ monitor clears entries, and during core reset. A beat with the first-beat flag starts a new request, even inside one, and the request cut short is abandoned without a completion or a count. A beat without the flag outside a request is discarded, which after a core reset discards the rest of a request that the controller had begun. A memory read whose first beat lacks tlast is served from its header, and the rest of its packet is discarded.
+The request register at the north pins holds one beat. A beat that needs a tracker entry (the first beat of a memory read, or the last beat of types 2 to 11) waits there while no entry is free, while another read is being split, or while the rest of a held request waits to be split, and pcie_cq_tready is low meanwhile. It is also low while the CQ monitor clears entries and during core reset. A beat with the first-beat flag starts a new request, even inside one, and the request cut short is abandoned without a completion or a count. A beat without the flag outside a request is discarded, which after a core reset discards the rest of a request that the controller had begun. A memory read whose first beat lacks tlast is served from its header, and the rest of its packet is discarded.
 
 Each read chunk, and each Unsupported Request, is written into a tracker entry one edge after it leaves the request register or the split state. For a memory read the Unsupported Request leaves at edge 7 like a successful completion. For types 2 to 11 the entry is written after the request's last beat, and the completion leaves seven edges after that beat.
 
