@@ -39,6 +39,7 @@ module nqe_cpl_gen #(
   logic out_data_clk;
   logic out_header_clk;
 
+  logic [3:0] age;
   logic [DEPTH-1:0] qualify;
   logic [DEPTH-1:0] choose;
   logic advance;
@@ -88,18 +89,14 @@ module nqe_cpl_gen #(
   // cycles ago, so every beat lands one cycle before the output takes it
   always_comb begin
     for (int e = 0; e < DEPTH; e++) begin
-      qualify[e] = entry_pickable[e] & entry_done_age[e][entry_wait[e]];
+      age = entry_done_age[e];
+      qualify[e] = entry_pickable[e] & age[entry_wait[e]];
     end
   end
 
   always_comb begin
     for (int e = 0; e < DEPTH; e++) begin
-      choose[e] = qualify[e];
-      for (int o = 0; o < DEPTH; o++) begin
-        if (o != e && qualify[o] && entry_older[o][e]) begin
-          choose[e] = 1'b0;
-        end
-      end
+      choose[e] = qualify[e] & ~|(qualify & entry_older[e]);
     end
   end
 

@@ -43,8 +43,14 @@ module nqe_read_responder #(
   logic control_clk;
   logic write_data_clk;
 
-  logic [DEPTH-1:0][5:0] entry_bank;
-  logic [DEPTH-1:0][7:0] entry_row;
+  logic [5:0] entry_bank [DEPTH];
+  logic [7:0] entry_row [DEPTH];
+  logic [1:0] next;
+  logic [1:0] start;
+  logic [1:0] last;
+  logic [7:0] block;
+  logic [8:0] member;
+  logic [5:0] bank;
   logic [DEPTH-1:0] entry_begun;
   logic [DEPTH-1:0] entry_split;
   logic [DEPTH-1:0] write_hit;
@@ -107,34 +113,38 @@ module nqe_read_responder #(
   // whole old entry until then.
   always_comb begin
     for (int e = 0; e < DEPTH; e++) begin
+      next = entry_next_slot[e];
+      start = entry_start_slot[e];
+      last = entry_last_slot[e];
+      block = entry_block[e];
+      grant_last[e] = next == last;
       if (entry_prp[e]) begin
-        entry_bank[e] = {entry_next_slot[e][0], ~entry_next_slot[e][0], 4'b0000};
-        entry_row[e] = {entry_block[e][6:0], entry_next_slot[e][1]};
-        entry_begun[e] = entry_next_slot[e] != entry_start_slot[e];
-        grant_last[e] = entry_next_slot[e] == entry_last_slot[e];
+        entry_bank[e] = {next[0], ~next[0], 4'b0000};
+        entry_row[e] = {block[6:0], next[1]};
+        entry_begun[e] = next != start;
         entry_split[e] = 1'b0;
-        write_hit[e] = build_wr_accept & build_wr_prp & (build_wr_addr[7:1] == entry_block[e][6:0]);
+        write_hit[e] = build_wr_accept & build_wr_prp & (build_wr_addr[7:1] == block[6:0]);
       end else begin
-        entry_bank[e] = {2'b00, 4'b0001 << entry_next_slot[e]};
-        entry_row[e] = entry_block[e];
-        entry_begun[e] = entry_next_slot[e][0] & (entry_next_slot[e] != entry_start_slot[e]);
-        grant_last[e] = entry_next_slot[e] == entry_last_slot[e];
-        entry_split[e] = entry_next_slot[e][1] != entry_last_slot[e][1];
-        write_hit[e] = build_wr_accept & ~build_wr_prp & (build_wr_addr == entry_block[e]) & (build_wr_bank[1] == entry_next_slot[e][1]);
+        entry_bank[e] = {2'b00, 4'b0001 << next};
+        entry_row[e] = block;
+        entry_begun[e] = next[0] & (next != start);
+        entry_split[e] = next[1] != last[1];
+        write_hit[e] = build_wr_accept & ~build_wr_prp & (build_wr_addr == block) & (build_wr_bank[1] == next[1]);
       end
       busy_next[e] = 1'b0;
       busy_last[e] = 1'b0;
       for (int m = 0; m < 4; m++) begin
+        member = busy_index[m];
         if (busy_valid[m] && busy_prp[m] == entry_prp[e]) begin
-          if (entry_prp[e] && busy_index[m][6:0] == entry_block[e][6:0]) begin
+          if (entry_prp[e] && member[6:0] == block[6:0]) begin
             busy_next[e] = 1'b1;
             busy_last[e] = 1'b1;
           end
-          if (!entry_prp[e] && busy_index[m][8:1] == entry_block[e]) begin
-            if (busy_index[m][0] == entry_next_slot[e][1]) begin
+          if (!entry_prp[e] && member[8:1] == block) begin
+            if (member[0] == next[1]) begin
               busy_next[e] = 1'b1;
             end
-            if (busy_index[m][0] == entry_last_slot[e][1]) begin
+            if (member[0] == last[1]) begin
               busy_last[e] = 1'b1;
             end
           end
@@ -166,12 +176,7 @@ module nqe_read_responder #(
   always_comb begin
     read_want = '0;
     for (int e = 0; e < DEPTH; e++) begin
-      first_choice[e] = candidate[e];
-      for (int o = 0; o < DEPTH; o++) begin
-        if (o != e && candidate[o] && entry_older[o][e]) begin
-          first_choice[e] = 1'b0;
-        end
-      end
+      first_choice[e] = candidate[e] & ~|(candidate & entry_older[e]);
       read_want = read_want | (entry_bank[e] & {6{first_choice[e]}});
     end
   end
@@ -197,7 +202,8 @@ module nqe_read_responder #(
     for (int m = 0; m < 6; m++) begin
       read_only_next[m] = ~continuing & |remaining;
       for (int e = 0; e < DEPTH; e++) begin
-        if (remaining[e] && !entry_bank[e][m]) begin
+        bank = entry_bank[e];
+        if (remaining[e] && !bank[m]) begin
           read_only_next[m] = 1'b0;
         end
       end
@@ -224,12 +230,7 @@ module nqe_read_responder #(
     end
     contender = (|preferred) ? preferred : eligible;
     for (int e = 0; e < DEPTH; e++) begin
-      grant[e] = contender[e];
-      for (int o = 0; o < DEPTH; o++) begin
-        if (o != e && contender[o] && entry_older[o][e]) begin
-          grant[e] = 1'b0;
-        end
-      end
+      grant[e] = contender[e] & ~|(contender & entry_older[e]);
     end
   end
 

@@ -66,6 +66,7 @@ module nqe_tracker #(
   localparam int DEPTH = TRACKER_DEPTH;
   localparam int SLOTS = TRACKER_DEPTH * 4;
   localparam int GROUPS = (TRACKER_DEPTH + 3) / 4;
+  localparam int HEADER_WIDTH = 68;
 
   logic control_clk;
 
@@ -78,14 +79,18 @@ module nqe_tracker #(
   logic [DEPTH-1:0] held_once;
   logic [DEPTH-1:0] hold_pulse;
   logic [DEPTH-1:0] chain;
-  logic [DEPTH-1:0][3:0] done_age;
-  logic [DEPTH-1:0][1:0] next_slot;
-  logic [DEPTH-1:0][DEPTH-1:0] ancestor;
+  logic [3:0] done_age [DEPTH];
+  logic [1:0] next_slot [DEPTH];
+  logic [DEPTH-1:0] ancestor [DEPTH];
 
+  logic [DEPTH*DEPTH-1:0] older_pair;
+  wire [HEADER_WIDTH-1:0] header_q [DEPTH];
+  wire [255:0] slot_q [SLOTS];
   logic [DEPTH-1:0] header_tail;
-  logic [DEPTH-1:0][9:0] header_word;
+  logic [9:0] word;
 
   logic [DEPTH-1:0] free_pick;
+  logic [DEPTH-1:0] older_row;
   logic [DEPTH-1:0] alloc;
   logic [DEPTH-1:0] drop;
   logic [DEPTH-1:0] hold;
@@ -117,26 +122,34 @@ module nqe_tracker #(
   // completes at the same edge when uncontended
   assign alloc_wait = alloc_ur ? 2'd3 : alloc_word[1:0] + ~alloc_last_slot;
 
-  // age order, kept as the upper triangle
-  genvar gi;
-  genvar gj;
-  generate
-    for (gi = 0; gi < DEPTH; gi++) begin : g_age_row
-      assign entry_older[gi][gi] = 1'b0;
-      for (gj = gi + 1; gj < DEPTH; gj++) begin : g_age_col
-        logic older_pair;
-        always_ff @(posedge control_clk) begin
-          if (alloc[gj]) begin
-            older_pair <= 1'b1;
-          end else if (alloc[gi]) begin
-            older_pair <= 1'b0;
-          end
+  // age order, kept as the upper triangle: bit i * DEPTH + j (i < j) is set
+  // while entry i is older than entry j
+  always_ff @(posedge control_clk) begin
+    for (int i = 0; i < DEPTH; i++) begin
+      for (int j = i + 1; j < DEPTH; j++) begin
+        if (alloc[j]) begin
+          older_pair[i*DEPTH+j] <= 1'b1;
+        end else if (alloc[i]) begin
+          older_pair[i*DEPTH+j] <= 1'b0;
         end
-        assign entry_older[gi][gj] = older_pair;
-        assign entry_older[gj][gi] = ~older_pair;
       end
     end
-  endgenerate
+  end
+
+  // row e holds the entries older than entry e
+  always_comb begin
+    for (int e = 0; e < DEPTH; e++) begin
+      older_row = '0;
+      for (int o = 0; o < DEPTH; o++) begin
+        if (o < e) begin
+          older_row[o] = older_pair[o*DEPTH+e];
+        end else if (o > e) begin
+          older_row[o] = ~older_pair[e*DEPTH+o];
+        end
+      end
+      entry_older[e] = older_row;
+    end
+  end
 
   // drop and hold
   // A chunk whose earlier chunk went on hold is dropped one cycle later, so a
@@ -158,12 +171,7 @@ module nqe_tracker #(
   // rest of a held request, oldest first
   always_comb begin
     for (int e = 0; e < DEPTH; e++) begin
-      rest_pick[e] = valid[e] & rest[e];
-      for (int o = 0; o < DEPTH; o++) begin
-        if (o != e && valid[o] && rest[o] && entry_older[o][e]) begin
-          rest_pick[e] = 1'b0;
-        end
-      end
+      rest_pick[e] = valid[e] & rest[e] & ~|(valid & rest & entry_older[e]);
     end
   end
 
@@ -247,7 +255,7 @@ module nqe_tracker #(
         if (grant[e]) begin
           next_slot[e] <= next_slot[e] + 2'd1;
         end else if (release_hold[e]) begin
-          next_slot[e] <= header_word[e][1:0];
+          next_slot[e] <= entry_start_slot[e];
         end
         if (hold[e]) begin
           done_age[e] <= 4'b0000;
@@ -263,14 +271,10 @@ module nqe_tracker #(
   // later chunks of one request: each entry keeps its live, unsent predecessors
   always_ff @(posedge control_clk) begin
     for (int e = 0; e < DEPTH; e++) begin
-      for (int p = 0; p < DEPTH; p++) begin
-        if (p == e) begin
-          ancestor[e][p] <= 1'b0;
-        end else if (alloc[e]) begin
-          ancestor[e][p] <= alloc_link & chain[p] & ~pick[p];
-        end else begin
-          ancestor[e][p] <= ancestor[e][p] & ~pick[p];
-        end
+      if (alloc[e]) begin
+        ancestor[e] <= chain & ~pick & {DEPTH{alloc_link}} & ~DEPTH'(1 << e);
+      end else begin
+        ancestor[e] <= ancestor[e] & ~pick;
       end
     end
   end
@@ -304,83 +308,64 @@ module nqe_tracker #(
 
   // chunk header, written once per allocation
   generate
-    for (gi = 0; gi < DEPTH; gi++) begin : g_header
+    for (genvar g = 0; g < DEPTH; g++) begin : g_header
       logic header_clk;
-      logic ur;
-      logic prp;
-      logic tail;
-      logic [9:0] word;
-      logic [1:0] last_slot;
-      logic [1:0] wait_index;
-      logic [4:0] lower_address;
-      logic [2:0] end_lane;
-      logic [10:0] remaining;
-      logic [5:0] dwords;
-      logic [15:0] requester_id;
-      logic [9:0] tag;
 
       nqe_clock_gate u_gate_header (
         .clk         (clk),
-        .enable      (alloc[gi]),
+        .enable      (alloc[g]),
         .test_enable (scan_en),
         .gated_clk   (header_clk)
       );
 
+      logic [HEADER_WIDTH-1:0] header;
+
       always_ff @(posedge header_clk) begin
-        ur <= alloc_ur;
-        prp <= alloc_prp;
-        tail <= alloc_tail;
-        word <= alloc_word;
-        last_slot <= alloc_last_slot;
-        wait_index <= alloc_wait;
-        lower_address <= alloc_lower_address;
-        end_lane <= alloc_end_lane;
-        remaining <= alloc_remaining;
-        dwords <= alloc_dwords;
-        requester_id <= alloc_requester_id;
-        tag <= alloc_tag;
+        header <= {alloc_ur, alloc_prp, alloc_tail, alloc_word, alloc_last_slot, alloc_wait, alloc_lower_address, alloc_end_lane, alloc_remaining, alloc_dwords, alloc_requester_id, alloc_tag};
       end
 
-      assign entry_ur[gi] = ur;
-      assign entry_prp[gi] = prp;
-      assign header_tail[gi] = tail;
-      assign header_word[gi] = word;
-      assign entry_last_slot[gi] = last_slot;
-      assign entry_wait[gi] = wait_index;
-      assign entry_lower_address[gi] = lower_address;
-      assign entry_end_lane[gi] = end_lane;
-      assign entry_remaining[gi] = remaining;
-      assign entry_dwords[gi] = dwords;
-      assign entry_requester_id[gi] = requester_id;
-      assign entry_tag[gi] = tag;
-      assign entry_block[gi] = word[9:2];
-      assign entry_start_slot[gi] = word[1:0];
-      assign entry_next_slot[gi] = next_slot[gi];
-      assign entry_done_age[gi] = done_age[gi];
-      assign entry_pickable[gi] = valid[gi] & ~rest[gi] & ~started[gi] & ~|ancestor[gi];
+      assign header_q[g] = header;
     end
   endgenerate
 
+  always_comb begin
+    for (int e = 0; e < DEPTH; e++) begin
+      {entry_ur[e], entry_prp[e], header_tail[e], word, entry_last_slot[e], entry_wait[e], entry_lower_address[e], entry_end_lane[e], entry_remaining[e], entry_dwords[e], entry_requester_id[e], entry_tag[e]} = header_q[e];
+      entry_block[e] = word[9:2];
+      entry_start_slot[e] = word[1:0];
+      entry_next_slot[e] = next_slot[e];
+      entry_done_age[e] = done_age[e];
+      entry_pickable[e] = valid[e] & ~rest[e] & ~started[e] & ~|ancestor[e];
+    end
+  end
+
   // read buffer, one gate per beat slot
   generate
-    for (gi = 0; gi < SLOTS; gi++) begin : g_slot
+    for (genvar g = 0; g < SLOTS; g++) begin : g_slot
       logic slot_clk;
-      logic [255:0] slot_data;
 
       nqe_clock_gate u_gate_slot (
         .clk         (clk),
-        .enable      (land_slot[gi]),
+        .enable      (land_slot[g]),
         .test_enable (scan_en),
         .gated_clk   (slot_clk)
       );
 
+      logic [255:0] slot;
+
       always_ff @(posedge slot_clk) begin
-        slot_data <= land_data;
+        slot <= land_data;
       end
 
-      assign buffer[gi] = slot_data;
+      assign slot_q[g] = slot;
     end
   endgenerate
+
+  always_comb begin
+    for (int s = 0; s < SLOTS; s++) begin
+      buffer[s] = slot_q[s];
+    end
+  end
 
   // free entries for the status register, counted by groups of four
   always_comb begin
