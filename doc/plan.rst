@@ -315,7 +315,7 @@ The configuration, counters and status registers are in the core_clk domain. nqe
 Port budgets
 ------------
 
-Port budgets count from the mean clock arrival at the registers, and the registers on port paths must be clocked near that mean. Inputs are captured in registers and outputs are driven from registers, with no path from an input port to an output port in the same cycle. Such a path would have 1,000 - 2 x 400 - 30 = 170 ps on the PCIe streams and no time at all on the IOP streams.
+Port budgets count from the mean clock arrival at the registers, and the registers on port paths must be clocked near that mean. Each input goes into a register at the pins with at most a few gates in front of it, and each output comes from a register at the pins through at most a few gates. The 420 ps left on the IOP streams leaves no room for decode logic behind the wire from the pin, and a path from an input port to an output port would have 1,000 - 2 x 400 - 30 = 170 ps on the PCIe streams and no time at all on the IOP streams.
 
 .. list-table::
    :header-rows: 1
