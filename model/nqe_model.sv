@@ -135,6 +135,9 @@ package nqe_model_pkg;
     int slot_owner [128];
     command_record slot_command [128];
     longint slot_release_time [128];
+    // a slot may be given again once the CQE that frees it is in the CQ, before the IOP takes that CQE
+    longint slot_release_written [128];
+    int slot_released_early [128];
     command_record commands [$];
     command_list uncommitted [16];
     command_record unbound [$];
@@ -231,6 +234,8 @@ package nqe_model_pkg;
         slot_owner[s] = -1;
         slot_command[s] = null;
         slot_release_time[s] = t;
+        slot_release_written[s] = t;
+        slot_released_early[s] = -1;
       end
       count_ur = 0;
       count_write_drop = 0;
@@ -440,12 +445,15 @@ package nqe_model_pkg;
         end
         if (!value[q] && queue_enable[q]) begin
           disable_time[q] = t;
-          for (int s = 0; s < 128; s++)
+          for (int s = 0; s < 128; s++) begin
             if (slot_owner[s] == q) begin
               slot_owner[s] = -1;
               slot_command[s] = null;
               slot_release_time[s] = t;
+              if (slot_release_written[s] == NEVER) slot_release_written[s] = t;
             end
+            if (slot_released_early[s] == q) slot_released_early[s] = -1;
+          end
           foreach (unbound[i])
             if (unbound[i].queue == q && !unbound[i].orphan) begin
               unbound[i].orphan = 1;
@@ -525,10 +533,13 @@ package nqe_model_pkg;
       sq_head[q] = value[68:64];
       if (value[111]) begin
         int s = value[110:104];
-        if (slot_owner[s] == q) begin
+        if (slot_released_early[s] == q) begin
+          slot_released_early[s] = -1;
+        end else if (slot_owner[s] == q) begin
           slot_owner[s] = -1;
           slot_command[s] = null;
           slot_release_time[s] = t;
+          if (slot_release_written[s] == NEVER) slot_release_written[s] = t;
         end else begin
           count_stray++;
         end
@@ -634,8 +645,14 @@ package nqe_model_pkg;
         int d = address + 4 * i;
         int beat = d / 8 - first_word;
         int index = (d - CQ_DWORD) / 4;
-        if (!queue_enable[index / 32]) to_disabled = 1;
-        else cq_mem[index] = data[beat][(d % 8) * 32 +: 128];
+        if (!queue_enable[index / 32]) begin
+          to_disabled = 1;
+        end else begin
+          bit [127:0] entry = data[beat][(d % 8) * 32 +: 128];
+          cq_mem[index] = entry;
+          if (entry[111] && slot_owner[entry[110:104]] == index / 32 && slot_release_written[entry[110:104]] == NEVER)
+            slot_release_written[entry[110:104]] = t;
+        end
       end
       if (to_disabled) count_cqe_drop++;
     endfunction
@@ -816,16 +833,16 @@ package nqe_model_pkg;
       c.sqe[9] = c.sq_version.data[9];
       // a command cut off by a reset or a disable owns nothing, and its list is already forgotten
       if (c.orphan) return 1;
-      if (slot_owner[slot] >= 0) begin
-        why = $sformatf("queue %0d entry %0d was given PRP slot %0d, which queue %0d still owns",
-                        c.queue, c.entry, slot, slot_owner[slot]);
+      if (slot_release_written[slot] > c.last_time) begin
+        if (slot_owner[slot] >= 0)
+          why = $sformatf("queue %0d entry %0d was given PRP slot %0d, which queue %0d still owns",
+                          c.queue, c.entry, slot, slot_owner[slot]);
+        else
+          why = $sformatf("queue %0d entry %0d was given PRP slot %0d before its release at cycle %0d",
+                          c.queue, c.entry, slot, slot_release_time[slot]);
         return 0;
       end
-      if (slot_release_time[slot] > c.last_time) begin
-        why = $sformatf("queue %0d entry %0d was given PRP slot %0d before its release at cycle %0d",
-                        c.queue, c.entry, slot, slot_release_time[slot]);
-        return 0;
-      end
+      if (slot_owner[slot] >= 0) slot_released_early[slot] = slot_owner[slot];
       previous = latest_version(unit);
       if (previous.start > c.first_time) begin
         why = $sformatf("PRP slot %0d given to queue %0d entry %0d was rewritten since", slot, c.queue, c.entry);
@@ -846,6 +863,7 @@ package nqe_model_pkg;
       add_version(unit, v);
       slot_owner[slot] = c.queue;
       slot_command[slot] = c;
+      slot_release_written[slot] = NEVER;
       return 1;
     endfunction
 

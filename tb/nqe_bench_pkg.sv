@@ -80,6 +80,7 @@ package nqe_bench_pkg;
     longint first_beat_time;
     bit expects_completion;
     int expected_beats;
+    bit [31:0] returned [$];
 
     function new();
       strict = 0;

@@ -603,6 +603,8 @@ module automatic nqe_tb;
       cc_first_seen = 0;
       model.check_completion(cycle, cc_header, cc_data, cc_keep, done, first_dword, dwords);
       if (p != null) begin
+        for (int d = first_dword; d < first_dword + dwords; d++)
+          p.returned.push_back(cc_data[d / 8 - first_dword / 8][(d % 8) * 32 +: 32]);
         if (p.drive >= 0) drive[p.drive].completion(p, first_dword, dwords, cc_data, done, cycle);
         if (done) open_requests.delete(key);
       end

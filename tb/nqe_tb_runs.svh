@@ -861,9 +861,125 @@
     finish_run();
   endtask
 
+  function cq_packet cqe_write(int q, int entry, bit [127:0] value);
+    bit [31:0] dwords [$];
+    cq_packet p;
+    for (int w = 0; w < 4; w++) dwords.push_back(value[32 * w +: 32]);
+    p = script_write(TYPE_MEM_WRITE, 'h3000 + q * 128 + entry * 4, 4, dwords);
+    return p;
+  endfunction
+
+  // cases where requests meet on one entry, slot or queue
   task automatic run_findings();
-    watchdog_cycles = 10000;
-    start_run(0, 16'hFFFF);
+    bit [127:0] first;
+    bit [127:0] second;
+    bit [127:0] head;
+    descriptor d;
+    cq_packet reads [$];
+    int index;
+    int slot;
+    longint start;
+    watchdog_cycles = 20000;
+    start_run(0, 16'h00FF);
+    iop.allowed[7] = 0;
+
+    // two CQE writes to one entry ahead of the head: the monitor reads it after both, and the later one wins
+    first = {15'h0, 1'b1, 16'h0, 32'h0007_0000, 64'h1111_1111_1111_1111};
+    second = {15'h0, 1'b1, 16'h0, 32'h0007_0000, 64'h2222_2222_2222_2222};
+    head = {15'h0, 1'b1, 16'h0, 32'h0007_0000, 64'h3333_3333_3333_3333};
+    begin
+      cq_packet last;
+      send_packet(cqe_write(7, 1, first));
+      send_packet(cqe_write(7, 1, second));
+      last = cqe_write(7, 0, head);
+      wait_cycles(30);
+      send_packet(last);
+      wait_packet_sent(last);
+      wait_cycles(60);
+    end
+    if (model.cq_head[7] != 2) report_error($sformatf("findings: queue 7 forwarded %0d CQEs, expected 2", model.cq_head[7]));
+
+    // a read of the PRP slot that the builder is writing: exhaust the pool, free one slot, and hold the
+    // command that takes it after its SQE beats
+    for (int q = 0; q < 16; q++) drive[q].hold_completions = 1;
+    for (int q = 0; q < 16; q++) iop.allowed[q] = q < 6;
+    iop.list_percent = 100;
+    iop.max_list_beats = 1;
+    iop.automatic_mode = 1;
+    start = cycle;
+    while (!s_desc_prp_empty && cycle - start < 3000) @(tick);
+    iop.automatic_mode = 0;
+    wait_descriptors_out();
+    settle();
+    index = drive[0].find_fetched(1);
+    if (index < 0) begin
+      report_error("findings: drive 0 holds no command with a list");
+    end else begin
+      drive_model holder = drive[0];
+      slot = holder.fetched[index].slot;
+      send_packet(drive[0].complete_fetched(index));
+      start = cycle;
+      while (model.slots_free() == 0 && cycle - start < 500) @(tick);
+      wait_cycles(40);
+      d = make_descriptor(rng, 6, 1, 2, iop.tag_next[6]);
+      d.hold_after = 1;
+      desc_hold = 1;
+      iop.taken(d);
+      iop.scripted.push_back(d);
+      while (d.sent < 2) @(tick);
+      wait_cycles(4);
+      reads.push_back(script_read('h2000 + slot * 32, 32));
+      reads.push_back(script_read('h2000 + slot * 32 + 8, 8));
+      reads.push_back(script_read('h2000 + slot * 32 + 15, 2));
+      foreach (reads[i]) send_packet(reads[i]);
+      wait_cycles(100);
+      foreach (reads[i])
+        if (reads[i].first_beat_time >= 0) report_error("findings: a read of the PRP slot being written completed early");
+      desc_hold = 0;
+      foreach (reads[i]) wait_packet_done(reads[i]);
+      foreach (reads[i]) begin
+        if (reads[i].returned.size() != reads[i].length) report_error("findings: a read of the PRP slot returned no data");
+        foreach (reads[i].returned[k]) begin
+          int dword = reads[i].address - ('h2000 + slot * 32) + k;
+          if (dword < 16 && reads[i].returned[k] != d.beats[2 + dword / 8][(dword % 8) * 32 +: 32])
+            report_error($sformatf("findings: slot %0d dword %0d read %08h while it was written, the new list has %08h",
+                                   slot, dword, reads[i].returned[k], d.beats[2 + dword / 8][(dword % 8) * 32 +: 32]));
+        end
+      end
+    end
+    for (int q = 0; q < 16; q++) drive[q].hold_completions = 0;
+    wait_descriptors_out();
+    settle();
+
+    // a descriptor that is in progress when its queue is disabled is completed, and its doorbell is not sent
+    d = make_descriptor(rng, 5, 0, 0, iop.tag_next[5]);
+    d.hold_after = 0;
+    desc_hold = 1;
+    iop.scripted.push_back(d);
+    while (d.sent < 1) @(tick);
+    index = model.sq_tail[5] == 0 ? 31 : model.sq_tail[5] - 1;
+    enable_queues(16'h00DF);
+    desc_hold = 0;
+    wait_descriptors_out();
+    wait_cycles(60);
+    begin
+      cq_packet p = script_read(5 * 512 + index * 16, 16);
+      p.strict = 1;
+      send_packet(p);
+      wait_packet_done(p);
+      if (p.returned.size() != 16) report_error("findings: the SQE read of the disabled queue returned no data");
+      else for (int k = 1; k < 16; k++)
+        if (p.returned[k] != d.beats[k / 8][(k % 8) * 32 +: 32])
+          report_error($sformatf("findings: SQE of a descriptor finished after its queue was disabled, dword %0d reads %08h",
+                                 k, p.returned[k]));
+    end
+
+    enable_queues(16'h00FF);
+    iop.allowed[7] = 0;
+    iop.list_percent = 50;
+    iop.automatic_mode = 1;
+    wait_cycles(600);
+    iop.automatic_mode = 0;
     settle();
     check_quiet_registers("findings");
     finish_run();
