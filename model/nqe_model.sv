@@ -625,28 +625,36 @@ package nqe_model_pkg;
 
     function void cq_write(longint t, int address, int length, bit [255:0] data [$], bit [7:0] keep [$]);
       int first_word = address / 8;
-      bit valid;
-      bit to_disabled = 0;
+      int words = (address + length - 1) / 8 - first_word + 1;
+      int fault_beat;
+      bit dropped = 0;
       if (address < CQ_DWORD || address >= UNMAPPED_DWORD) begin
         count_write_drop++;
         return;
       end
-      valid = address % 4 == 0 && length % 4 == 0 && address + length <= UNMAPPED_DWORD;
-      for (int i = 0; valid && i < length / 4; i++) begin
-        int d = address + 4 * i;
-        int beat = d / 8 - first_word;
-        if (beat >= data.size() || keep[beat][d % 8 +: 4] != 4'hF) valid = 0;
-      end
-      if (!valid) begin
+      if (address % 4 != 0 || length % 4 != 0 || address + length > UNMAPPED_DWORD) begin
         count_cqe_drop++;
         return;
       end
+
+      // the beat with an incomplete CQE, or the first beat past the length, and every later beat are dropped;
+      // a write whose last beat comes early loses that beat
+      fault_beat = data.size() > words ? words : data.size();
+      if (data.size() < words) fault_beat = data.size() - 1;
+      for (int i = 0; i < length / 4; i++) begin
+        int d = address + 4 * i;
+        int beat = d / 8 - first_word;
+        if (beat < data.size() && beat < fault_beat && keep[beat][d % 8 +: 4] != 4'hF) fault_beat = beat;
+      end
+      if (fault_beat < data.size() || data.size() != words) dropped = 1;
+
       for (int i = 0; i < length / 4; i++) begin
         int d = address + 4 * i;
         int beat = d / 8 - first_word;
         int index = (d - CQ_DWORD) / 4;
+        if (beat >= fault_beat) continue;
         if (!queue_enable[index / 32]) begin
-          to_disabled = 1;
+          dropped = 1;
         end else begin
           bit [127:0] entry = data[beat][(d % 8) * 32 +: 128];
           cq_mem[index] = entry;
@@ -654,7 +662,7 @@ package nqe_model_pkg;
             slot_release_written[entry[110:104]] = t;
         end
       end
-      if (to_disabled) count_cqe_drop++;
+      if (dropped) count_cqe_drop++;
     endfunction
 
     // memory image

@@ -400,6 +400,14 @@
     send_packet(script_read('h0005, 3));
     wait_idle_reads();
     wait_cycles(50);
+    begin
+      int final_head;
+      int released;
+      int waiting = model.pending_forwards(4, final_head, released);
+      if (waiting != 0 || model.cq_head[4] != 2)
+        report_error($sformatf("errors: queue 4 forwarded %0d of the 2 CQEs in the whole first beat of a write with a bad second beat",
+                               model.cq_head[4]));
+    end
 
     // descriptor framing
     iop.automatic_mode = 0;
