@@ -10,9 +10,11 @@ SIM_BINARY := $(SIM_DIR)/obj/Vnqe_tb
 
 bench-build: $(SIM_BINARY)
 
-$(SIM_BINARY): $(SIM_RTL) $(SIM_BENCH) $(SIM_INCLUDES)
+$(SIM_BINARY): $(SIM_RTL) $(SIM_BENCH) $(SIM_INCLUDES) mk/sim.mk
 	mkdir -p $(SIM_DIR)
-	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	  -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= \
+	  --x-initial unique --x-assign unique \
 	  -Itb --top-module nqe_tb -Mdir $(SIM_DIR)/obj -j $(THREADS) \
 	  $(SIM_CELLS) $(SIM_RTL) $(SIM_BENCH) > $(SIM_DIR)/build.log 2>&1 \
 	  || (tail -40 $(SIM_DIR)/build.log; exit 1)
@@ -22,7 +24,7 @@ bench: $(SIM_BINARY)
 	@passed=0; failed=0; total_start=$$(date +%s.%N); \
 	for run in $(SIM_RUNS); do \
 	  start=$$(date +%s.%N); \
-	  $(SIM_BINARY) +test=$$run +period_ns=1 > $(SIM_DIR)/$$run.log 2>&1; \
+	  $(SIM_BINARY) +verilator+seed+1 +test=$$run +period_ns=1 > $(SIM_DIR)/$$run.log 2>&1; \
 	  status=$$?; \
 	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
 	  last=$$(grep -v '^- ' $(SIM_DIR)/$$run.log | tail -1); \
