@@ -114,8 +114,7 @@ foreach item $macro_clocks {
   puts "[[$pin getInst] getName] clk on [$best getName], [format %.1f [micron [expr {round($best_distance)}]]] um from its driver"
 }
 
-detailed_placement
-check_placement -verbose
+legalize
 
 # port delays count from the mean register arrival once the tree exists
 set ::clock_tree_built 1

@@ -3,7 +3,6 @@ source [file join $flow_dir scan.tcl]
 
 open_stage 2_floorplan
 set_layers
-check_constraints
 check_macros
 check_supplies
 
@@ -15,11 +14,13 @@ global_placement -skip_io -density $density
 report_step "scan chains"
 stitch_scan_chains 16 [file join $build_dir scan_chains.txt]
 buffer_ports
+check_constraints
 
 place_pins -hor_layers M4 -ver_layers M5
+report_step "timing-driven placement"
 global_placement -timing_driven -density $density
-detailed_placement
-check_placement
+report_step "legalization"
+legalize
 
 estimate_parasitics -placement
 report_timing 3_gpl

@@ -6,8 +6,7 @@ set_layers
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -repair_tns 100
-detailed_placement
-check_placement -verbose
+legalize
 
 estimate_parasitics -placement
 report_timing 3_place

@@ -33,6 +33,7 @@ proc open_stage {name} {
 }
 
 proc save_stage {name} {
+  global_connect
   write_db [file join $::build_dir $name.odb]
   write_verilog [file join $::build_dir $name.v]
 }
@@ -56,7 +57,7 @@ proc macro_instances {} {
 }
 
 proc report_step {title} {
-  puts "\n== $title"
+  puts "\n== $title ([clock format [clock seconds] -format %T])"
 }
 
 proc set_layers {} {
@@ -118,4 +119,11 @@ proc check_macros {} {
     }
     lappend boxes [list [$inst getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
+}
+
+# Global placement leaves a few cells in the narrow slots between the backs of
+# two macros, 40 um from the nearest row, beyond the default search distance.
+proc legalize {} {
+  detailed_placement -max_displacement 60
+  check_placement -verbose
 }
