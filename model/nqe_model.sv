@@ -637,8 +637,7 @@ package nqe_model_pkg;
         return;
       end
 
-      // the beat with an incomplete CQE, or the first beat past the length, and every later beat are dropped;
-      // a write whose last beat comes early loses that beat
+      // dropped from the faulty beat on
       fault_beat = data.size() > words ? words : data.size();
       if (data.size() < words) fault_beat = data.size() - 1;
       for (int i = 0; i < length / 4; i++) begin
@@ -762,8 +761,7 @@ package nqe_model_pkg;
       return s;
     endfunction
 
-    // the SQE read back names the slot that the builder gave the command: -1 if it names none, -2 if it is not
-    // this command's SQE at all
+    // slot named by an SQE read back: -1 none, -2 not this command's SQE
     function int slot_named(unit_version v, int offsets [$], bit [31:0] values [$], output string why);
       command_record c = commands_by_id(v.command);
       int slot = slot_named_with(c, c.bar_base, offsets, values, why);

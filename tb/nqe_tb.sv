@@ -291,7 +291,7 @@ module automatic nqe_tb;
     return cfg_low[1];
   endfunction
 
-  // sample point: everything settled, the next edge will see exactly this
+  // sample point, just before the edge
 
   function void sample();
     bit cc_payload_same;
@@ -425,7 +425,7 @@ module automatic nqe_tb;
     return age;
   endfunction
 
-  // after each edge: take what transferred, then drive the next inputs
+  // drive point, just after the edge
 
   function void after_edge();
     bit cfg_edge = cfg_clk == 1;
@@ -520,8 +520,7 @@ module automatic nqe_tb;
     entry = rng.range(0, filler_entries - 1);
     case (filler_kind)
       0: begin
-        // a 128-byte block whose two entries sit behind the tail that the last doorbell showed, so that the
-        // builder is not writing it: a drive reads only entries that were rung in
+        // entries behind the rung tail only, as a drive reads; the hazard run covers busy entries
         int tail = drive[q].sq_tail_seen;
         int block = ((tail - 2 - 2 * rng.range(0, 5) + 64) % 32) / 2;
         if ((tail - (2 * block + 1) - 1 + 64) % 32 > 14) block = (block + 15) % 16;
@@ -686,7 +685,7 @@ module automatic nqe_tb;
     desc_room_wait = 0;
   endfunction
 
-  // desc_full and desc_prp_empty must agree with the model once it has been steady for a while
+  // desc_full and desc_prp_empty once settled
   function void check_status_outputs();
     bit prp_now = model.slots_free() <= 0;
     for (int q = 0; q < 16; q++) begin

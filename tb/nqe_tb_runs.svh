@@ -171,7 +171,7 @@
     finish_run();
   endtask
 
-  // half the tracker held on a busy entry while other drives read at full rate
+  // half the tracker held on a busy entry
   task automatic run_hazard();
     int depth;
     int held_count;
@@ -199,7 +199,7 @@
     wait_descriptors_out();
     settle();
 
-    // beat 0 of a command for queue 0 entry 0, then nothing: the builder keeps the entry busy
+    // beat 0 only: the builder keeps queue 0 entry 0 busy
     d = make_descriptor(rng, 0, 1, 2, 8'h55);
     d.hold_after = 0;
     desc_hold = 1;
@@ -319,7 +319,7 @@
     return d;
   endfunction
 
-  // error requests, their completions and counters, descriptor framing and register errors
+  // errors, framing and register responses
   task automatic run_errors();
     bit [31:0] value;
     axil_op write_op;
@@ -378,8 +378,7 @@
       p.keep[1][0] = 0;
       send_packet(p);
     end
-    // queue 4 is idle: a write whose first beat holds two whole CQEs with the expected phase and whose
-    // second beat misses a lane must leave nothing to forward
+    // bad second beat: the first beat's two CQEs on idle queue 4 stay written
     begin
       bit [31:0] dwords [$];
       cq_packet p;
@@ -488,7 +487,7 @@
     finish_run();
   endtask
 
-  // wraps, back-pressure on doorbells and CQEs, a paused drive, a full queue, disable in mid-traffic
+  // queue states under back-pressure
   task automatic run_queues();
     longint taken_start;
     longint idle_start;
@@ -508,7 +507,7 @@
     for (int q = 0; q < 16; q++) drive[q].completion_delay = 60;
     wait_cycles(3000);
 
-    // drive 5 stops; its queue fills while the others keep the rate they had before
+    // queue 5 full, the others keep their rate
     rq_ready_percent = 100;
     cqe_ready_percent = 100;
     cc_ready_percent = 100;
@@ -532,7 +531,7 @@
     if (rate * 100 < rate_before * 95)
       report_error($sformatf("queues: %0d descriptors per 1000 cycles while queue 5 is full, %0d before", rate, rate_before));
 
-    // a descriptor for the full queue stalls the stream until drive 5 frees an entry
+    // descriptor for the full queue stalls until drive 5 frees an entry
     iop.automatic_mode = 0;
     wait_descriptors_out();
     d = make_descriptor(rng, 5, 1, 2, iop.tag_next[5]);
@@ -547,7 +546,7 @@
     if (d.sent == 0) report_error("queues: descriptor for queue 5 still stalled after drive 5 resumed");
     wait_descriptors_out();
 
-    // queue 3 disabled with commands outstanding, then enabled again, all in traffic
+    // queue 3 disabled and enabled in traffic
     iop.automatic_mode = 1;
     wait_cycles(300);
     iop.allowed[3] = 0;
@@ -572,7 +571,7 @@
     enable_queues(16'hFFFF);
     wait_cycles(1500);
 
-    // doorbell addresses and the BAR base change under traffic
+    // doorbell addresses and BAR base change
     axil_write('h00C, 32'h0000_0010);
     axil_write('h100 + 16 * 2, 32'h0077_7000);
     wait_cycles(200);
@@ -580,7 +579,7 @@
     axil_write('h010, 32'h4321_0000);
     wait_cycles(800);
 
-    // doorbells under heavy back-pressure, so that they merge
+    // doorbells merge under back-pressure
     rq_ready_percent = 10;
     wait_cycles(800);
     rq_ready_percent = 100;
@@ -618,12 +617,12 @@
     if (model.slots_free() != 0 || !s_desc_prp_empty)
       report_error($sformatf("slots: pool not exhausted (%0d free, desc_prp_empty %0d)", model.slots_free(), s_desc_prp_empty));
 
-    // a CQE on queue 3 that names a slot of queue 0
+    // stray CQE naming a slot of queue 0
     slot = owned_slot(0);
     send_packet(drive[3].custom_cqe({1'b1, 7'(slot), 8'hEE}));
     wait_cycles(100);
 
-    // a command without a list on queue 1 completes before its commands with lists
+    // command without a list completes first
     d = make_descriptor(rng, 1, 0, 0, iop.tag_next[1]);
     iop.taken(d);
     iop.scripted.push_back(d);
@@ -636,7 +635,7 @@
     wait_cycles(100);
     if (!s_desc_prp_empty) report_error("slots: a CQE without a list freed a slot");
 
-    // a list descriptor with the pool empty waits, then takes the one slot that queue 2 frees
+    // list descriptor waits for the slot that queue 2 frees
     d = make_descriptor(rng, 6, 1, 1, iop.tag_next[6]);
     iop.taken(d);
     iop.scripted.push_back(d);
@@ -696,7 +695,7 @@
     restart_traffic();
     wait_cycles(1500);
 
-    // a CQE write cut after its first beat, an AXI4-Lite write open, at the minimum length
+    // minimum length, a CQE write cut after its first beat, an AXI4-Lite write open
     cut = script_write(TYPE_MEM_WRITE, 'h3000 + 2 * 128 + 4, 20);
     cut.hold_after = 0;
     cq_hold = 1;
@@ -761,7 +760,7 @@
     restart_traffic();
     wait_cycles(800);
 
-    // a write whose address and data were taken; descriptors pause so that no SQE depends on its outcome
+    // during a taken write; descriptors pause so that no SQE depends on its outcome
     iop.automatic_mode = 0;
     wait_descriptors_out();
     wait_cycles(20);
@@ -784,7 +783,7 @@
     axil_expect('h00C, 32'h0000_0008, "cfg reset keeps DOORBELL_STRIDE");
     wait_cycles(400);
 
-    // during a read, and a write to QUEUE_ENABLE that is offered in the first cycle after the reset
+    // during a read, then a write offered at release
     op = new(0, 'h004, 0, 0);
     axil_queue.push_back(op);
     while (op.start_time < 0) @(tick);
@@ -891,7 +890,7 @@
     start_run(0, 16'h00FF);
     iop.allowed[7] = 0;
 
-    // two CQE writes to one entry ahead of the head: the monitor reads it after both, and the later one wins
+    // two CQE writes to one entry, the later wins
     first = {15'h0, 1'b1, 16'h0, 32'h0007_0000, 64'h1111_1111_1111_1111};
     second = {15'h0, 1'b1, 16'h0, 32'h0007_0000, 64'h2222_2222_2222_2222};
     head = {15'h0, 1'b1, 16'h0, 32'h0007_0000, 64'h3333_3333_3333_3333};
@@ -907,8 +906,7 @@
     end
     if (model.cq_head[7] != 2) report_error($sformatf("findings: queue 7 forwarded %0d CQEs, expected 2", model.cq_head[7]));
 
-    // a read of the PRP slot that the builder is writing: exhaust the pool, free one slot, and hold the
-    // command that takes it after its SQE beats
+    // read of the PRP slot being written: with one slot free the builder must pick it
     for (int q = 0; q < 16; q++) drive[q].hold_completions = 1;
     for (int q = 0; q < 16; q++) iop.allowed[q] = q < 6;
     iop.list_percent = 100;
@@ -959,7 +957,7 @@
     wait_descriptors_out();
     settle();
 
-    // a descriptor that is in progress when its queue is disabled is completed, and its doorbell is not sent
+    // descriptor finished after its queue is disabled
     d = make_descriptor(rng, 5, 0, 0, iop.tag_next[5]);
     d.hold_after = 0;
     desc_hold = 1;
