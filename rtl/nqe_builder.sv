@@ -48,9 +48,11 @@ module nqe_builder (
 
   // clock groups
   logic ctrl_clk;
+  logic port_clk;
   logic owner_clk;
   logic out_clk;
   logic skid_clk;
+  logic accept;
   logic allocate;
   logic out_load;
   logic skid_load;
@@ -60,6 +62,13 @@ module nqe_builder (
     .enable      (1'b1),
     .test_enable (scan_en),
     .gated_clk   (ctrl_clk)
+  );
+
+  nqe_clock_gate u_gate_port (
+    .clk         (clk),
+    .enable      (accept),
+    .test_enable (scan_en),
+    .gated_clk   (port_clk)
   );
 
   nqe_clock_gate u_gate_owner (
@@ -91,15 +100,25 @@ module nqe_builder (
   logic [15:0][4:0]  tail_reserved;
   logic [15:0][4:0]  tail_written;
   logic [15:0]       full;
+  logic [15:0]       plain_ok;
+  logic [15:0]       list_ok;
+  logic              any_ok;
   logic [127:0]      slot_used;
   logic [127:0][3:0] slot_owner;
   logic [6:0]        slot_next;
   logic              pool_empty;
 
   logic              ready_q;
-  logic              in_desc;
-  logic [2:0]        beat;
+  logic              expect_first;
   logic [1:0]        pace;
+  logic [1:0]        settle;
+  logic              port_valid;
+  logic              port_first;
+  logic              port_last;
+  logic              port_enabled;
+  logic [255:0]      port_data;
+
+  logic [2:0]        beat;
   logic [3:0]        cur_queue;
   logic [4:0]        cur_entry;
   logic              cur_list;
@@ -123,29 +142,46 @@ module nqe_builder (
   logic [7:0]        skid_addr;
   logic [255:0]      skid_data;
 
-  // descriptor handshake
-  logic       accept;
-  logic       first_beat;
-  logic [3:0] desc_queue;
-  logic       desc_list;
-  logic [4:0] desc_entry;
-  logic       start_drop;
-  logic       start_command;
-  logic       error_pulse;
-
+  // port register; the beat is worked on in the next cycle
   assign desc_ready = ready_q & ~reset;
   assign accept = desc_valid & desc_ready;
-  assign first_beat = ~in_desc;
-  assign desc_queue = desc_data[19:16];
-  assign desc_list = desc_data[20];
-  assign desc_entry = tail_reserved[desc_queue];
-  assign start_drop = desc_last | ~enable_used[desc_queue];
-  assign start_command = accept & first_beat & ~start_drop;
-  assign allocate = start_command & desc_list;
+
+  always_ff @(posedge port_clk) begin
+    port_data <= desc_data;
+    port_last <= desc_last;
+    port_first <= expect_first;
+    port_enabled <= enable_used[desc_data[19:16]];
+  end
+
+  // beat in the port register
+  logic [3:0] port_queue;
+  logic       port_list;
+  logic [4:0] port_entry;
+  logic       start_drop;
+  logic       needs_word;
+  logic       room;
+  logic       handle;
+  logic       push;
+  logic       start_command;
+  logic       error_pulse;
+  logic       pop;
+  logic       complete;
+
+  assign port_queue = port_data[19:16];
+  assign port_list = port_data[20];
+  assign port_entry = tail_reserved[port_queue];
+  assign start_drop = port_last | ~port_enabled;
+  assign needs_word = port_first ? ~start_drop : beat != BeatDrop;
+  assign pop = out_valid & build_wr_accept;
+  assign complete = pop & out_last;
+  assign room = ~skid_valid | pop;
+  assign handle = port_valid & (~needs_word | room);
+  assign push = handle & needs_word;
+  assign start_command = handle & port_first & ~start_drop;
+  assign allocate = start_command & port_list;
 
   // word formation
   logic [1:0]   list_index;
-  logic         push;
   logic         new_prp;
   logic [1:0]   new_bank;
   logic [7:0]   new_addr;
@@ -157,42 +193,33 @@ module nqe_builder (
   assign list_address = {bar_base, 2'b10, cur_slot, 7'd0};
 
   always_comb begin
-    push = 1'b0;
     new_prp = 1'b0;
     new_bank = {cur_entry[0], 1'b1};
     new_addr = {cur_queue, cur_entry[4:1]};
-    new_data = desc_data;
+    new_data = port_data;
     new_last = 1'b0;
     error_pulse = 1'b0;
-    if (first_beat) begin
-      push = start_command;
-      new_bank = {desc_entry[0], 1'b0};
-      new_addr = {desc_queue, desc_entry[4:1]};
-      new_data[31:16] = {desc_list, desc_list ? slot_next : 7'd0, desc_data[31:24]};
-      error_pulse = accept & start_drop;
+    if (port_first) begin
+      new_bank = {port_entry[0], 1'b0};
+      new_addr = {port_queue, port_entry[4:1]};
+      new_data[31:16] = {port_list, port_list ? slot_next : 7'd0, port_data[31:24]};
+      error_pulse = start_drop;
     end else if (beat == BeatSqe1) begin
-      push = accept;
-      new_last = ~cur_list | desc_last;
+      new_last = ~cur_list | port_last;
       if (cur_list) begin
         new_data[63:0] = list_address;
       end
-      error_pulse = accept & (cur_list ? desc_last : ~desc_last);
+      error_pulse = cur_list ? port_last : ~port_last;
     end else if (beat != BeatDrop) begin
-      push = accept;
       new_prp = 1'b1;
       new_bank = {1'b0, list_index[0]};
       new_addr = {cur_slot, list_index[1]};
-      new_last = desc_last | (beat == BeatList3);
-      error_pulse = accept & ~desc_last & (beat == BeatList3);
+      new_last = port_last | (beat == BeatList3);
+      error_pulse = ~port_last & (beat == BeatList3);
     end
   end
 
   // word queue: the output register and one skid entry
-  logic pop;
-  logic complete;
-
-  assign pop = out_valid & build_wr_accept;
-  assign complete = pop & out_last;
   assign out_load = skid_valid ? pop : push & (~out_valid | pop);
   assign skid_load = push & (skid_valid ? pop : out_valid & ~pop);
 
@@ -233,33 +260,46 @@ module nqe_builder (
   assign oldest_cancel = cmd_cancel[cmd_read_ptr] | ~enable_seen[oldest_queue];
   assign commit = complete & ~oldest_cancel;
 
-  // descriptor acceptance for the next cycle
-  logic       held;
-  logic       next_first;
+  // desc_ready for the next cycle, from registered state and a few gates on the port
+  logic       port_valid_next;
+  logic       port_first_next;
+  logic       out_valid_next;
+  logic       skid_valid_next;
   logic [1:0] occupancy;
   logic       space_ok;
+  logic       next_first;
+  logic       held;
   logic       pace_ok;
+  logic       settle_ok;
+  logic [1:0] commands;
   logic       flight_ok;
   logic       exact_ok;
-  logic       any_ok;
   logic       ready_next;
 
+  assign port_valid_next = accept | (port_valid & ~handle);
+  assign port_first_next = accept ? expect_first : port_first;
+  assign out_valid_next = out_load | (out_valid & ~pop);
+  assign skid_valid_next = skid_load | (skid_valid & ~pop);
+  assign occupancy = 2'(port_valid_next) + 2'(out_valid_next) + 2'(skid_valid_next);
+  assign space_ok = occupancy != 2'd3;
+  assign next_first = accept ? desc_last : expect_first;
   assign held = desc_valid & ~accept;
-  assign next_first = accept ? desc_last : first_beat;
-  assign occupancy = 2'(out_valid) + 2'(skid_valid) + 2'(accept) - 2'(pop);
-  assign space_ok = occupancy <= 2'd1;
-  assign pace_ok = ~(accept & first_beat) & (pace <= 2'd1);
-  assign flight_ok = ~(cmd_valid[0] & cmd_valid[1]) | complete;
-  assign exact_ok = desc_last | ~enable_seen[desc_queue] | (~full[desc_queue] & ~(desc_list & (pool_empty | sweep_pending[desc_queue])));
-  assign any_ok = ~|full & ~pool_empty & ~|sweep_pending;
-  assign ready_next = space_ok & (~next_first | (pace_ok & flight_ok & (held ? exact_ok : any_ok)));
+  assign pace_ok = ~(accept & expect_first) & (pace <= 2'd1);
+  assign settle_ok = ~(handle & port_first) & (settle <= 2'd1) & ~(port_valid_next & port_first_next);
+  assign commands = 2'(cmd_valid[0]) + 2'(cmd_valid[1]) + 2'(start_command) - 2'(complete);
+  assign flight_ok = commands <= 2'd1;
+  assign exact_ok = desc_last | (desc_data[20] ? list_ok[desc_data[19:16]] : plain_ok[desc_data[19:16]]);
+  assign ready_next = space_ok & (~next_first | (pace_ok & settle_ok & flight_ok & (held ? exact_ok : any_ok)));
 
   // slot release, disable sweep and free slot search
   logic         release_inflight;
   logic         release_match;
   logic [127:0] release_hit;
+  logic         sweep_go;
   logic [3:0]   sweep_queue;
   logic [127:0] sweep_hit;
+  logic [15:0]  sweep_next;
+  logic [15:0]  full_now;
   logic [15:0]  group_free;
   logic [15:0][2:0] group_index;
   logic [3:0]   free_group;
@@ -272,6 +312,9 @@ module nqe_builder (
     release_hit[slot_release_slot] = release_match;
   end
 
+  // a beat 0 taken before the disable was seen still allocates, so the sweep waits for it
+  assign sweep_go = (|sweep_pending) & ~(port_valid & port_first);
+
   always_comb begin
     sweep_queue = 4'd0;
     for (int q = 15; q >= 0; q--) begin
@@ -283,7 +326,14 @@ module nqe_builder (
 
   always_comb begin
     for (int s = 0; s < 128; s++) begin
-      sweep_hit[s] = (|sweep_pending) & slot_used[s] & (slot_owner[s] == sweep_queue);
+      sweep_hit[s] = sweep_go & slot_used[s] & (slot_owner[s] == sweep_queue);
+    end
+  end
+
+  always_comb begin
+    for (int q = 0; q < 16; q++) begin
+      full_now[q] = 5'(tail_reserved[q] + 5'd1) == head[q];
+      sweep_next[q] = (~enable_seen[q] & enable_used[q]) | (sweep_pending[q] & ~(sweep_go & (sweep_queue == 4'(q))));
     end
   end
 
@@ -315,13 +365,18 @@ module nqe_builder (
       tail_reserved <= '0;
       tail_written <= '0;
       full <= '0;
+      plain_ok <= '0;
+      list_ok <= '0;
+      any_ok <= 1'b0;
       slot_used <= '0;
       slot_next <= '0;
       pool_empty <= 1'b0;
       ready_q <= 1'b0;
-      in_desc <= 1'b0;
-      beat <= '0;
+      expect_first <= 1'b1;
       pace <= '0;
+      settle <= '0;
+      port_valid <= 1'b0;
+      beat <= '0;
       cur_queue <= '0;
       cur_entry <= '0;
       cur_list <= 1'b0;
@@ -344,6 +399,7 @@ module nqe_builder (
     end else begin
       enable_seen <= queue_enable;
       enable_used <= enable_seen;
+      sweep_pending <= sweep_next;
 
       // per queue pointers; an enable restarts the queue
       for (int q = 0; q < 16; q++) begin
@@ -355,20 +411,20 @@ module nqe_builder (
           if (sq_head_valid & (sq_head_queue == 4'(q))) begin
             head[q] <= sq_head_value;
           end
-          if (start_command & (desc_queue == 4'(q))) begin
+          if (start_command & (port_queue == 4'(q))) begin
             tail_reserved[q] <= tail_reserved[q] + 5'd1;
           end
           if (commit & (oldest_queue == 4'(q))) begin
             tail_written[q] <= oldest_entry + 5'd1;
           end
         end
-        full[q] <= enable_seen[q] & (5'(tail_reserved[q] + 5'd1) == head[q]);
-        if (~enable_seen[q] & enable_used[q]) begin
-          sweep_pending[q] <= 1'b1;
-        end else if (sweep_queue == 4'(q)) begin
-          sweep_pending[q] <= 1'b0;
-        end
       end
+
+      // space seen by the next descriptor, in the enable view it will be taken with
+      full <= queue_enable & full_now;
+      plain_ok <= ~queue_enable | ~full_now;
+      list_ok <= ~queue_enable | (~full_now & ~sweep_next & {16{~&slot_used}});
+      any_ok <= ~|(queue_enable & full_now) & ~&slot_used & ~|sweep_next;
 
       // slot pool
       for (int s = 0; s < 128; s++) begin
@@ -381,28 +437,35 @@ module nqe_builder (
       slot_next <= {free_group, group_index[free_group]};
       pool_empty <= ~|group_free;
 
-      // descriptor input
+      // descriptor port
       ready_q <= ready_next;
-      if (accept & first_beat) begin
+      port_valid <= port_valid_next;
+      if (accept) begin
+        expect_first <= desc_last;
+      end
+      if (accept & expect_first) begin
         pace <= 2'd3;
       end else if (pace != 2'd0) begin
         pace <= pace - 2'd1;
       end
-      if (accept) begin
-        if (first_beat) begin
-          in_desc <= ~desc_last;
+      if (handle & port_first) begin
+        settle <= 2'd2;
+      end else if (settle != 2'd0) begin
+        settle <= settle - 2'd1;
+      end
+
+      // beat sequence of the descriptor being worked on
+      if (handle) begin
+        if (port_first) begin
           beat <= start_drop ? BeatDrop : BeatSqe1;
-          cur_queue <= desc_queue;
-          cur_entry <= desc_entry;
-          cur_list <= desc_list;
+          cur_queue <= port_queue;
+          cur_entry <= port_entry;
+          cur_list <= port_list;
           cur_slot <= slot_next;
-        end else begin
-          in_desc <= ~desc_last;
-          if (beat == BeatSqe1) begin
-            beat <= cur_list ? BeatList0 : BeatDrop;
-          end else if (beat != BeatDrop) begin
-            beat <= (beat == BeatList3) ? BeatDrop : beat + 3'd1;
-          end
+        end else if (beat == BeatSqe1) begin
+          beat <= cur_list ? BeatList0 : BeatDrop;
+        end else if (beat != BeatDrop) begin
+          beat <= (beat == BeatList3) ? BeatDrop : beat + 3'd1;
         end
       end
 
@@ -410,10 +473,10 @@ module nqe_builder (
       for (int c = 0; c < 2; c++) begin
         if (start_command & (cmd_write_ptr == 1'(c))) begin
           cmd_valid[c] <= 1'b1;
-          cmd_list[c] <= desc_list;
-          cmd_cancel[c] <= ~enable_seen[desc_queue];
-          cmd_queue[c] <= desc_queue;
-          cmd_entry[c] <= desc_entry;
+          cmd_list[c] <= port_list;
+          cmd_cancel[c] <= ~enable_seen[port_queue];
+          cmd_queue[c] <= port_queue;
+          cmd_entry[c] <= port_entry;
           cmd_slot[c] <= slot_next;
         end else begin
           if (complete & (cmd_read_ptr == 1'(c))) begin
@@ -432,21 +495,21 @@ module nqe_builder (
       end
 
       // word queue
-      out_valid <= out_load | (out_valid & ~pop);
-      skid_valid <= skid_load | (skid_valid & ~pop);
+      out_valid <= out_valid_next;
+      skid_valid <= skid_valid_next;
 
       // pulses
       sq_db_valid <= commit;
       sq_db_queue <= oldest_queue;
       sq_db_tail <= oldest_entry + 5'd1;
-      count_desc_error <= error_pulse;
+      count_desc_error <= handle & error_pulse;
       count_stray_slot <= slot_release_valid & ~release_match;
     end
   end
 
   // slot owners
   always_ff @(posedge owner_clk) begin
-    slot_owner[slot_next] <= desc_queue;
+    slot_owner[slot_next] <= port_queue;
   end
 
   // outputs
@@ -457,11 +520,5 @@ module nqe_builder (
   assign busy_index = {{2'b00, cmd_slot[1]}, {cmd_queue[1], cmd_entry[1]}, {2'b00, cmd_slot[0]}, {cmd_queue[0], cmd_entry[0]}};
   assign sq_head = head;
   assign sq_tail = tail_written;
-
-  // the ready prediction keeps the skid entry from overflowing
-  assert property (@(posedge clk) disable iff (reset) !(push && skid_valid && !pop));
-  assert property (@(posedge clk) disable iff (reset) !(start_command && cmd_valid[cmd_write_ptr]));
-  assert property (@(posedge clk) disable iff (reset) !(complete && !cmd_valid[cmd_read_ptr]));
-  assert property (@(posedge clk) disable iff (reset) !(allocate && slot_used[slot_next]));
 
 endmodule

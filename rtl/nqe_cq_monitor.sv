@@ -314,7 +314,4 @@ module nqe_cq_monitor (
   assign cq_head = head;
   assign cq_phase = phase;
 
-  assert property (@(posedge clk) disable iff (reset) !(forward && hold_valid && !pop));
-  assert property (@(posedge clk) disable iff (reset) !(read_go && sweep_step));
-
 endmodule

@@ -135,13 +135,16 @@ module nqe_regs (
   // read data
   logic [31:0] read_value;
   logic [4:0][15:0] counter;
+  logic [61:0] door_row;
+
+  assign door_row = sq_doorbell_addr[queue];
 
   always_comb begin
     read_value = '0;
     if (queue_page) begin
       case (queue_reg)
-        2'd0: read_value = {sq_doorbell_addr[queue][29:0], 2'b00};
-        2'd1: read_value = sq_doorbell_addr[queue][61:30];
+        2'd0: read_value = {door_row[29:0], 2'b00};
+        2'd1: read_value = door_row[61:30];
         2'd2: read_value = {19'd0, sq_tail[queue], 3'd0, sq_head[queue]};
         default: read_value = {23'd0, cq_phase[queue], 3'd0, cq_head[queue]};
       endcase
@@ -182,8 +185,8 @@ module nqe_regs (
   assign merge_stride = (request_wdata[15:2] & strobe_mask[15:2]) | (doorbell_stride & ~strobe_mask[15:2]);
   assign merge_bar_lo = (request_wdata[31:16] & strobe_mask[31:16]) | (bar_base[15:0] & ~strobe_mask[31:16]);
   assign merge_bar_hi = (request_wdata & strobe_mask) | (bar_base[47:16] & ~strobe_mask);
-  assign merge_door_lo = (request_wdata[31:2] & strobe_mask[31:2]) | (sq_doorbell_addr[queue][29:0] & ~strobe_mask[31:2]);
-  assign merge_door_hi = (request_wdata & strobe_mask) | (sq_doorbell_addr[queue][61:30] & ~strobe_mask);
+  assign merge_door_lo = (request_wdata[31:2] & strobe_mask[31:2]) | (door_row[29:0] & ~strobe_mask[31:2]);
+  assign merge_door_hi = (request_wdata & strobe_mask) | (door_row[61:30] & ~strobe_mask);
 
   // clock groups
   logic        ctrl_clk;
