@@ -303,7 +303,7 @@ The monitor owns both CQ macros. After a core reset it clears all 512 entries in
 
 Each queue has a pending flag that a CQE write sets. The monitor serves pending queues in round-robin order. It reads the head entry, and if the phase tag matches the expected phase, it forwards the CQE on the cqe port, advances the head, inverts the expected phase at the wrap from 31 to 0, and reads the next entry. A mismatch clears the flag until the next CQE write to the queue. A write in the same cycle as the read, or later, sets the flag again, so no CQE is missed.
 
-For each forwarded CQE the monitor passes the SQ head to the builder, releases the PRP slot when the CID's list flag is set, and requests a CQ head doorbell with the new head. The builder frees the slot only if the queue owns it.
+For each forwarded CQE the monitor passes the SQ head to the builder, releases the PRP slot when the CID's list flag is set, and requests a CQ head doorbell with the new head. The builder frees the slot only if the queue owns it. These take effect when the monitor finds the matching phase tag, which can be some cycles before the IOP takes the CQE on the cqe port, so a released slot can be given to a new command while its CQE still waits there.
 
 nqe_doorbell keeps one waiting SQ tail doorbell and one waiting CQ head doorbell per queue. A newer value replaces a waiting one, so each doorbell carries the newest value when it is sent. Waiting doorbells are sent in round-robin order, one beat per doorbell, and a disabled queue's waiting doorbells are discarded.
 
