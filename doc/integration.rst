@@ -76,6 +76,7 @@ Duties of the I/O processor
 ---------------------------
 
 - Keep credits from desc_full[15:0] and desc_prp_empty, and do not offer a descriptor for a full queue, or one that needs a PRP list while no slot is free. Such a descriptor stalls the descriptor stream for every queue until space is freed.
+- Keep taking CQEs on the cqe port while a descriptor waits on desc_ready. Space in a full queue and free PRP slots come only from forwarded CQEs, and the monitor stops forwarding when its output is not taken, so an IOP that stops taking CQEs until its descriptor goes through deadlocks with the block.
 - Deliver the beats of a descriptor without long gaps. The descriptor's SQ entry and PRP slot stay busy from its first beat to its last word write, and drive reads of them wait meanwhile.
 - Restart the descriptor stream at a descriptor boundary after a core reset, and rebuild any command that a reset cut short.
 - Program BAR_BASE, the SQ doorbell addresses and DOORBELL_STRIDE before it sets a bit of QUEUE_ENABLE.
