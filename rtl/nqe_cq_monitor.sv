@@ -103,20 +103,19 @@ module nqe_cq_monitor (
   always_comb begin
     start_queue = 4'd0;
     for (int q = 15; q >= 0; q--) begin
-      if (clear_request[q]) begin
+      if (clear_pending[q]) begin
         start_queue = 4'(q);
       end
     end
   end
 
-  assign sweep_on = sweep_busy | (|clear_request);
+  assign sweep_on = sweep_busy | (|clear_pending);
   assign current_queue = sweep_busy ? sweep_queue : start_queue;
   assign current_count = sweep_busy ? sweep_count : 8'd0;
   assign sweep_step = sweep_on & ~cqe_wr_valid;
   assign sweep_done = sweep_step & (sweep_all ? current_count == 8'd255 : current_count[3:0] == 4'd15);
   assign sweep_row = sweep_all ? current_count : {current_queue, current_count[3:0]};
-  assign cq_hold = sweep_on;
-  assign cq_clearing = sweep_on;
+  assign cq_clearing = cq_hold;
 
   // head entry read
   logic [4:0] pick_head;
@@ -231,6 +230,7 @@ module nqe_cq_monitor (
   always_ff @(posedge ctrl_clk) begin
     if (reset) begin
       enable_seen <= '0;
+      cq_hold <= 1'b1;
       head <= '0;
       phase <= '0;
       pending <= '0;
@@ -259,8 +259,9 @@ module nqe_cq_monitor (
     end else begin
       enable_seen <= queue_enable;
 
-      // clearing
+      // clearing; the hold to the inbound decoder is a register
       clear_pending <= clear_next;
+      cq_hold <= (sweep_on & ~sweep_done) | (|clear_next);
       if (sweep_done) begin
         sweep_busy <= 1'b0;
         sweep_all <= 1'b0;
