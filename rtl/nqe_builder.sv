@@ -52,10 +52,12 @@ module nqe_builder (
   logic owner_clk;
   logic out_clk;
   logic skid_clk;
+  logic spare_clk;
   logic accept;
   logic allocate;
   logic out_load;
   logic skid_load;
+  logic spare_load;
 
   nqe_clock_gate u_gate_ctrl (
     .clk         (clk),
@@ -92,6 +94,13 @@ module nqe_builder (
     .gated_clk   (skid_clk)
   );
 
+  nqe_clock_gate u_gate_spare (
+    .clk         (clk),
+    .enable      (spare_load),
+    .test_enable (scan_en),
+    .gated_clk   (spare_clk)
+  );
+
   // registered state
   logic [15:0]       enable_seen;
   logic [15:0]       enable_used;
@@ -123,6 +132,7 @@ module nqe_builder (
   logic [4:0]        cur_entry;
   logic              cur_list;
   logic [6:0]        cur_slot;
+  logic [47:0]       cur_base;
 
   logic [1:0]        cmd_valid;
   logic [1:0]        cmd_list;
@@ -141,6 +151,12 @@ module nqe_builder (
   logic [1:0]        skid_bank;
   logic [7:0]        skid_addr;
   logic [255:0]      skid_data;
+  logic              spare_valid;
+  logic              spare_last;
+  logic              spare_prp;
+  logic [1:0]        spare_bank;
+  logic [7:0]        spare_addr;
+  logic [255:0]      spare_data;
 
   // port register; the beat is worked on in the next cycle
   assign desc_ready = ready_q & ~reset;
@@ -174,7 +190,7 @@ module nqe_builder (
   assign needs_word = port_first ? ~start_drop : beat != BeatDrop;
   assign pop = out_valid & build_wr_accept;
   assign complete = pop & out_last;
-  assign room = ~skid_valid | pop;
+  assign room = ~spare_valid | pop;
   assign handle = port_valid & (~needs_word | room);
   assign push = handle & needs_word;
   assign start_command = handle & port_first & ~start_drop;
@@ -190,7 +206,7 @@ module nqe_builder (
   logic [63:0]  list_address;
 
   assign list_index = 2'(beat - BeatList0);
-  assign list_address = {bar_base, 2'b10, cur_slot, 7'd0};
+  assign list_address = {cur_base, 2'b10, cur_slot, 7'd0};
 
   always_comb begin
     new_prp = 1'b0;
@@ -219,9 +235,10 @@ module nqe_builder (
     end
   end
 
-  // word queue: the output register and one skid entry
-  assign out_load = skid_valid ? pop : push & (~out_valid | pop);
-  assign skid_load = push & (skid_valid ? pop : out_valid & ~pop);
+  // word queue: the output register and two entries behind it, so that a refused write costs no descriptor
+  assign out_load = pop ? skid_valid | push : push & ~out_valid;
+  assign skid_load = pop ? spare_valid | (push & skid_valid) : push & out_valid & ~skid_valid;
+  assign spare_load = push & (pop ? spare_valid : skid_valid & ~spare_valid);
 
   always_ff @(posedge out_clk) begin
     if (skid_valid) begin
@@ -240,11 +257,27 @@ module nqe_builder (
   end
 
   always_ff @(posedge skid_clk) begin
-    skid_prp <= new_prp;
-    skid_bank <= new_bank;
-    skid_addr <= new_addr;
-    skid_data <= new_data;
-    skid_last <= new_last;
+    if (spare_valid) begin
+      skid_prp <= spare_prp;
+      skid_bank <= spare_bank;
+      skid_addr <= spare_addr;
+      skid_data <= spare_data;
+      skid_last <= spare_last;
+    end else begin
+      skid_prp <= new_prp;
+      skid_bank <= new_bank;
+      skid_addr <= new_addr;
+      skid_data <= new_data;
+      skid_last <= new_last;
+    end
+  end
+
+  always_ff @(posedge spare_clk) begin
+    spare_prp <= new_prp;
+    spare_bank <= new_bank;
+    spare_addr <= new_addr;
+    spare_data <= new_data;
+    spare_last <= new_last;
   end
 
   assign build_wr_valid = out_valid;
@@ -265,7 +298,8 @@ module nqe_builder (
   logic       port_first_next;
   logic       out_valid_next;
   logic       skid_valid_next;
-  logic [1:0] occupancy;
+  logic       spare_valid_next;
+  logic [2:0] occupancy;
   logic       space_ok;
   logic       next_first;
   logic       held;
@@ -280,8 +314,9 @@ module nqe_builder (
   assign port_first_next = accept ? expect_first : port_first;
   assign out_valid_next = out_load | (out_valid & ~pop);
   assign skid_valid_next = skid_load | (skid_valid & ~pop);
-  assign occupancy = 2'(port_valid_next) + 2'(out_valid_next) + 2'(skid_valid_next);
-  assign space_ok = occupancy != 2'd3;
+  assign spare_valid_next = spare_load | (spare_valid & ~pop);
+  assign occupancy = 3'(port_valid_next) + 3'(out_valid_next) + 3'(skid_valid_next) + 3'(spare_valid_next);
+  assign space_ok = occupancy <= 3'd3;
   assign next_first = accept ? desc_last : expect_first;
   assign held = desc_valid & ~accept;
   assign pace_ok = ~(accept & expect_first) & (pace <= 2'd1);
@@ -381,6 +416,7 @@ module nqe_builder (
       cur_entry <= '0;
       cur_list <= 1'b0;
       cur_slot <= '0;
+      cur_base <= '0;
       cmd_valid <= '0;
       cmd_list <= '0;
       cmd_cancel <= '0;
@@ -391,6 +427,7 @@ module nqe_builder (
       cmd_read_ptr <= 1'b0;
       out_valid <= 1'b0;
       skid_valid <= 1'b0;
+      spare_valid <= 1'b0;
       sq_db_valid <= 1'b0;
       sq_db_queue <= '0;
       sq_db_tail <= '0;
@@ -462,6 +499,7 @@ module nqe_builder (
           cur_entry <= port_entry;
           cur_list <= port_list;
           cur_slot <= slot_next;
+          cur_base <= bar_base;
         end else if (beat == BeatSqe1) begin
           beat <= cur_list ? BeatList0 : BeatDrop;
         end else if (beat != BeatDrop) begin
@@ -497,6 +535,7 @@ module nqe_builder (
       // word queue
       out_valid <= out_valid_next;
       skid_valid <= skid_valid_next;
+      spare_valid <= spare_valid_next;
 
       // pulses
       sq_db_valid <= commit;
