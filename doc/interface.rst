@@ -42,13 +42,13 @@ Each reset port is sampled by two flip-flops of its own clock, so both its asser
    * - Reset
      - Effect
    * - core_rst_n alone
-     - Clears every core_clk register, including the configuration, the tracker, the builder and the CQ monitor. The read buffer and memory contents are not cleared, except that all 512 CQ entries are cleared by a sweep of 256 cycles that starts when the reset ends. pcie_cq_tready stays low until the sweep has finished. desc_ready is low during the reset. An AXI4-Lite transfer that is in progress completes with SLVERR (reads return 0), and no new transfer is accepted while core_rst_n is active.
+     - Clears every core_clk register, including the configuration, the tracker, the builder and the CQ monitor. The read buffer and memory contents are not cleared, except that all 512 CQ entries are cleared by a sweep of 256 cycles that starts when the reset ends. pcie_cq_tready stays low until the sweep has finished. desc_ready is low during the reset. An AXI4-Lite transfer that is in progress when the core reset takes effect, or that the port takes at the first cfg_clk edge that sees it, completes with SLVERR (reads return 0) and reaches no register.
    * - cfg_rst_n alone
      - Clears the AXI4-Lite interface registers. A transfer in progress is abandoned without a response. A write whose address and data had both been accepted either takes full effect or none. The configuration registers and all traffic on the other interfaces are not affected.
    * - both
      - Both effects. The sweep starts when core_rst_n ends.
 
-No interface accepts a transfer while the logic behind it is in reset: every ready output of an interface is low from the second edge after its reset is asserted until its logic is ready again. Valid outputs fall at the same time. The PCIe controller must discard any completion that was cut short by core_rst_n (one that had no beat with tlast). The IOP must restart its descriptor stream at a descriptor boundary after core_rst_n, and must not rely on a descriptor that was cut short having been written.
+No interface acts on a transfer while the logic behind it is in reset: every ready output of an interface is low from the second edge after its reset is asserted until its logic is ready again. Valid outputs fall at the same time. The AXI4-Lite readies are cfg_clk registers and follow a core reset one cfg_clk edge later, as given under AXI4-Lite. The PCIe controller must discard any completion that was cut short by core_rst_n (one that had no beat with tlast). The IOP must restart its descriptor stream at a descriptor boundary after core_rst_n, and must not rely on a descriptor that was cut short having been written.
 
 Completer request (pcie_cq\_)
 -----------------------------
@@ -269,7 +269,7 @@ Doorbell writes to the drives leave here, one beat each.
      - out
      - zero
 
-The SQ tail doorbell of queue q is at SQ_DOORBELL[q]. Its CQ head doorbell is at SQ_DOORBELL[q] + DOORBELL_STRIDE. Doorbells of one queue and kind are merged: while one is waiting for pcie_rq_tready, a later value replaces it. Each doorbell that is sent carries the newest value at the time it is sent, and a queue's SQ tail doorbell is sent only after every word of the entries and lists up to that tail has been written.
+The SQ tail doorbell of queue q is at SQ_DOORBELL[q]. Its CQ head doorbell is at SQ_DOORBELL[q] + DOORBELL_STRIDE. Doorbells of one queue and kind are merged: a doorbell takes the newest value of its queue and kind when it is presented on pcie_rq, and values that arrive while it waits for pcie_rq_tready are sent in a later doorbell. A queue's SQ tail doorbell is sent only after every word of the entries and lists up to that tail has been written.
 
 Descriptors (desc\_)
 --------------------
@@ -291,7 +291,7 @@ Descriptors (desc\_)
      - last beat of a descriptor
    * - desc_full[15:0]
      - out
-     - bit q is high while submission queue q has no free entry
+     - bit q is high while submission queue q is enabled and has no free entry
    * - desc_prp_empty
      - out
      - high while no PRP list slot is free
@@ -333,7 +333,7 @@ When the SQE and its list are written, the tail advances and an SQ tail doorbell
    * - queue disabled
      - every beat up to desc_last is taken and dropped. DESC_ERROR_COUNT counts the descriptor.
    * - desc_last on beat 0
-     - the beat is dropped and counted in DESC_ERROR_COUNT
+     - the beat is dropped and counted in DESC_ERROR_COUNT, also when its queue is full or no slot is free
    * - list is 0 and desc_last is not on beat 1
      - the SQE is written, the beats after beat 1 up to desc_last are dropped, and the descriptor is counted
    * - list is 1 and desc_last is on beat 1, or more than four list beats
@@ -371,7 +371,7 @@ For each forwarded CQE the monitor also:
 AXI4-Lite (axil\_)
 ------------------
 
-The register port is AXI4-Lite on cfg_clk, with a 16-bit byte address and 32-bit data. Its address, data, strobe and response registers are clocked by cfg_clk. The registers that it reaches are in the core_clk domain. One access is handled at a time. A write is taken when both its address and its data have arrived, and when a read and a write are both waiting, the write is served first. The response is OKAY for a mapped register, SLVERR (2) for a write to a read-only register, and DECERR (3) for an address that maps no register, in which case reads return 0 and writes have no effect. Every ready output is low while either reset is active.
+The register port is AXI4-Lite on cfg_clk, with a 16-bit byte address and 32-bit data. Its address, data, strobe and response registers are clocked by cfg_clk. The registers that it reaches are in the core_clk domain. One access is handled at a time. A write is taken when both its address and its data have arrived, and when a read and a write are both waiting, the write is served first. The response is OKAY for a mapped register, SLVERR (2) for a write to a read-only register, and DECERR (3) for an address that maps no register, in which case reads return 0 and writes have no effect. Address bits [1:0] are ignored. The ready outputs are low from the second cfg_clk edge after cfg_rst_n is asserted, and from the first cfg_clk edge that samples the core reset in effect (the third or fourth core_clk edge after core_rst_n is asserted), until the first cfg_clk edge after that reset ends. A response already presented (bvalid or rvalid high) when the core reset takes effect is kept.
 
 .. list-table:: Registers
    :header-rows: 1
@@ -439,11 +439,11 @@ The register port is AXI4-Lite on cfg_clk, with a 16-bit byte address and 32-bit
    * - 0x10C + 16q
      - CQ_STATE[q]
      - RO
-     - bits [4:0]: CQ head. Bit 8: expected phase.
+     - bits [4:0]: CQ head. Bit 8: expected phase (0 after core reset until the queue is enabled).
 
-RW registers take the bytes that wstrb selects. The bits not listed read 0 and ignore writes. The counters (RC) are 16 bits wide and stop at 0xFFFF. A write of any value to a counter clears it. A counter that is incremented in the same cycle as it is cleared reads 1 afterwards.
+RW registers take the bytes that wstrb selects. The bits not listed read 0 and ignore writes. The counters (RC) are 16 bits wide and stop at 0xFFFF. A write of any value, with any byte strobes, to a counter clears it. A counter that is incremented in the same cycle as it is cleared reads 1 afterwards.
 
-Writing a 1 to a bit of QUEUE_ENABLE that was 0 enables the queue: its SQ head and tail, CQ head and expected phase are reset to 0, 0, 0 and 1, and its 32 CQ entries are cleared, which holds pcie_cq_tready low for 16 cycles. Writing a 0 to a bit that was 1 disables the queue. Its PRP slots are freed, descriptors for it are dropped and counted, its CQEs are dropped and counted, and its waiting doorbells are discarded. Reads of its SQ and PRP memory are still served.
+Writing a 1 to a bit of QUEUE_ENABLE that was 0 enables the queue: its SQ head and tail, CQ head and expected phase are reset to 0, 0, 0 and 1, and its 32 CQ entries are cleared, which holds pcie_cq_tready low for 16 cycles (queues enabled by one write are cleared one after another, 16 cycles each). Writing a 0 to a bit that was 1 disables the queue. Its PRP slots are freed, descriptors for it are dropped and counted, its CQEs are dropped and counted, and its doorbells not yet presented on pcie_rq are discarded. Reads of its SQ and PRP memory are still served.
 
 Ordering
 --------
@@ -456,7 +456,7 @@ Where two requests meet on one address or resource, the outcome is as follows.
    * - Case
      - Outcome
    * - drive read of an SQ entry or PRP slot that the builder is writing
-     - The builder marks the entry and the slot busy from the cycle it takes beat 0 of the descriptor until their last word is written. A chunk does not begin reading a busy entry, nor the first of two SQ entries while the second is busy. A chunk that began an entry before it became busy finishes it, unless a builder write to the entry is accepted first, in which case the chunk drops the beats it has read and reads them all again once the entry is written. The completion carries each entry wholly old or wholly new.
+     - The builder marks the entry and the slot busy from the cycle after it takes beat 0 of the descriptor, before any of their words is written, until their last word is written. A chunk does not begin reading a busy entry, nor the first of two SQ entries while the second is busy. A chunk that began an entry before it became busy finishes it, unless a builder write to the entry is accepted first, in which case the chunk drops the beats it has read and reads them all again once the entry is written. The completion carries each entry wholly old or wholly new.
    * - builder write and drive read in one bank in one cycle
      - The builder's write goes first. The read goes first instead when, at the previous conflict in that bank, it lost and no other read could be granted, or when every waiting read needs that bank. The builder never waits two cycles in a row.
    * - chunks of one request
@@ -469,8 +469,10 @@ Where two requests meet on one address or resource, the outcome is as follows.
      - A write that was accepted before the read is seen by it. A write in the same cycle as the read or later is seen by a later read, which the write itself causes.
    * - two CQE writes to one entry
      - The later write wins.
+   * - CQE write to a queue whose entries are being cleared after its enable
+     - The CQE may be lost. A drive posts no CQE to a queue before the create command that follows the enable.
    * - doorbells of one queue
-     - Merged while waiting. The value sent is the newest.
+     - Merged until presented on pcie_rq. The value presented is the newest at that time.
    * - doorbells of different queues
      - The order is free.
    * - register write during traffic
