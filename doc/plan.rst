@@ -89,9 +89,9 @@ The synchronized reset rises two edges after the port falls and falls two edges 
    * - cfg_rst_n
      - 4 cfg_clk cycles
      - 3 cfg_clk edges (6 core_clk edges)
-     - One edge clears the cfg_clk registers. nqe_regs must see the request fall and drop its acknowledge before the cfg side leaves reset, which takes two core_clk edges, one cfg_clk cycle.
+     - One edge clears the cfg_clk registers. A new request waits until nqe_regs has dropped its acknowledge, so the handshake needs no more.
 
-Either reset may be asserted alone, or both in any order and overlap, with the effects that Interface lists. After core reset the CQ monitor writes zero to all 512 CQ entries, because the macros are not reset and a stale entry could carry the phase tag that the monitor expects first. It writes both CQ banks at once, so the sweep takes 256 cycles, and pcie_cq_tready stays low until it ends. A core reset during the sweep starts it again. The sweep therefore sets the time from the release of core_rst_n to the first accepted completer request, not the minimum low time. The testbench applies each reset at its minimum length, alone and with the other, from a random state and in each cycle of a transfer between the clocks.
+Both minimum lengths are four cycles of their own clock, which leaves margin over what the logic needs. Either reset may be asserted alone, or both in any order and overlap, with the effects that Interface lists. After core reset the CQ monitor writes zero to all 512 CQ entries, because the macros are not reset and a stale entry could carry the phase tag that the monitor expects first. It writes both CQ banks at once, so the sweep takes 256 cycles, and pcie_cq_tready stays low until it ends. A core reset during the sweep starts it again. The sweep therefore sets the time from the release of core_rst_n to the first accepted completer request, not the minimum low time. The testbench applies each reset at its minimum length, alone and with the other, from a random state and in each cycle of a transfer between the clocks.
 
 Modes
 ~~~~~
@@ -288,29 +288,33 @@ Command builder
 
 The descriptor format, the fields that the builder changes and the outcome of each descriptor are given in Interface (section Descriptors). An SQE is written as two words in two SQ banks, and a PRP list as up to four words in alternating PRP banks, at most one word per cycle.
 
-The builder takes at most one descriptor every four cycles. A descriptor of up to four beats is therefore taken at full rate, and longer ones take one cycle a beat. The builder can take beat 0 of the next descriptor while the words of the previous command still wait for their banks, so two commands are in flight at most. An entry or slot joins the busy set on the edge that takes beat 0 of its descriptor, so it is visible in the next cycle, and no write of it is accepted before then. It leaves the busy set after the cycle in which its last word write is accepted. The SQ tail doorbell is requested after that same cycle, so a drive that reads after the doorbell reads the new words.
+Descriptor beats go into a port register at the pins and are worked on in the next cycle (tail lookup, slot allocation, owner write, BAR base for PRP entry 2), and a word can be offered to the banks from the cycle after that. The builder takes beat 0 at most once every four cycles, a dropped one included. A descriptor of up to four beats is therefore taken at full rate, and longer ones take one cycle a beat. Behind the port register the words wait in the output register and two more entries, so desc_ready stays high while at most three of these four places are taken, and a write that waits for a read stops the descriptor port only when two words are already waiting. The builder can take beat 0 of the next descriptor while the words of the previous command still wait for their banks, so two commands are in flight at most, and a third beat 0 waits until the older command's last word is accepted.
 
-PRP slots are allocated on beat 0 of a descriptor with the list flag set, because the slot number is part of the CID in the first word. Each slot records its owner queue (128 x 4 bits). A slot is freed by a forwarded CQE on its owner's queue whose CID has the list flag set, or by the disable of its owner queue. A CQE on another queue that names the slot leaves it in use and is counted, and so does a CQE that names the slot of a command still in flight. Disabling a queue frees all its slots in one cycle, including one that a command in progress is still filling. That command's remaining words are written ahead of any word of a later command that takes the slot, because the builder writes its words in order, so the later list is left intact. The cancelled command advances no tail and rings no doorbell.
+An entry or slot joins the busy set on the edge that works on beat 0, one edge after the beat was taken, and its first word reaches the banks no earlier than that edge, so the member is visible before any write of it. It leaves the busy set after the cycle in which its last word write is accepted. The SQ tail doorbell is requested on that same edge, so a drive that reads after the doorbell reads the new words.
 
-The per-queue tail and the head that the CQ monitor returns give the full flags (a queue holds at most 31 commands). desc_full[q] and desc_prp_empty are registered outputs, from which the IOP keeps credits as an NVMe host does. A descriptor for a full queue, or one that needs a list while the pool is empty, stalls the descriptor stream until space is freed.
+PRP slots are allocated on beat 0 of a descriptor with the list flag set, because the slot number is part of the CID in the first word. Each slot records its owner queue (128 x 4 bits). A slot is freed by a forwarded CQE on its owner's queue whose CID has the list flag set, or by the disable of its owner queue. A CQE on another queue that names the slot leaves it in use and is counted, and so does a CQE that names the slot of a command still in flight. Disabling a queue frees all its slots in one cycle, including one that a command in progress is still filling. Queues disabled by one write are swept one after another, lowest first, and a sweep waits while a beat 0 taken just before the disable is still in the port register, so all are free within 17 cycles of the write. A list descriptor for a queue whose sweep is still pending waits. That command's remaining words are written ahead of any word of a later command that takes the slot, because the builder writes its words in order, so the later list is left intact. The cancelled command advances no tail and rings no doorbell.
 
-desc_ready is a register, because desc_ready cannot depend on desc_data in the same cycle (see Port budgets). While no queue is full, the pool has a free slot and no disable is being processed, it predicts that any descriptor can be taken and stays high across descriptor boundaries. Otherwise it falls after each descriptor's last beat, and the builder looks at the next beat 0 for one cycle before it takes it. This costs one cycle for each descriptor while a queue is full, which the four-cycle pacing absorbs for descriptors of up to three beats.
+The per-queue reserved tail, which counts commands still in the builder, and the head that the CQ monitor returns give the full flags (a queue holds at most 31 commands). desc_full[q] is high only while queue q is enabled, since a disabled queue takes and drops descriptors. The builder sees QUEUE_ENABLE as it was two cycles before beat 0 is taken. desc_full[q] and desc_prp_empty are registered outputs, from which the IOP keeps credits as an NVMe host does. A descriptor for a full queue, or one that needs a list while the pool is empty, stalls the descriptor stream until space is freed.
+
+desc_ready is a register, because desc_ready cannot depend on desc_data in the same cycle (see Port budgets). It is computed from registered per-queue flags through a 16:1 select on the queue and list fields of the beat on the port. While no queue is full, the pool has a free slot and no disable is being processed, it predicts that any descriptor can be taken and stays high across descriptor boundaries. Otherwise it falls after each descriptor's last beat, and the builder looks at the next beat 0 for one cycle before it takes it. This costs one cycle for each descriptor while a queue is full, which the four-cycle pacing absorbs for descriptors of up to three beats, so a four-beat descriptor then takes five cycles. A beat 0 with desc_last is taken and counted even when its queue is full or the pool is empty.
 
 Completion queue monitor
 ------------------------
 
-The monitor owns both CQ macros. After a core reset it clears all 512 entries in 256 cycles, and when a queue is enabled it clears that queue's 32 entries in 16 cycles. It holds pcie_cq_tready low through the inbound decoder meanwhile. It can take a CQE write in any cycle, because its reads and sweep writes yield to it.
+The monitor owns both CQ macros. After a core reset it clears all 512 entries in 256 cycles, and when a queue is enabled it clears that queue's 32 entries in 16 cycles, starting two cycles after the register write and taking queues enabled together one after another. It holds pcie_cq_tready low through the inbound decoder meanwhile, from a register (cq_hold, read as STATUS bit 0). A request that pcie_cq took in the few cycles before cq_hold rose can still bring a CQE write to the queue being cleared, which the clearing may overwrite. A drive posts no CQE to a queue before the create command that follows the enable, so this is allowed. After a core reset the expected phase reads 0 until the queue is enabled. It can take a CQE write in any cycle, because its reads and sweep writes yield to it.
 
-Each queue has a pending flag that a CQE write sets. The monitor serves pending queues in round-robin order. It reads the head entry, and if the phase tag matches the expected phase, it forwards the CQE on the cqe port, advances the head, inverts the expected phase at the wrap from 31 to 0, and reads the next entry. A mismatch clears the flag until the next CQE write to the queue. A write in the same cycle as the read, or later, sets the flag again, so no CQE is missed.
+Each queue has a pending flag that a CQE write sets. The monitor serves pending queues in round-robin order, with one read in flight, so it forwards at most one CQE every two cycles. That is 500 CQEs per 1,000 cycles against at most 250 commands, one CQE each. The CQE output register and one held entry follow, and a read starts only when one of them is free. It reads the head entry, and if the phase tag matches the expected phase, it forwards the CQE on the cqe port, advances the head, inverts the expected phase at the wrap from 31 to 0, and reads the next entry. A mismatch clears the flag until the next CQE write to the queue. A write in the same cycle as the read, or later, sets the flag again, so no CQE is missed. A read that would meet a CQE write in the same bank and cycle waits, and a read in flight when its queue is disabled does not forward.
 
 For each forwarded CQE the monitor passes the SQ head to the builder, releases the PRP slot when the CID's list flag is set, and requests a CQ head doorbell with the new head. The builder frees the slot only if the queue owns it. These take effect when the monitor finds the matching phase tag, which can be some cycles before the IOP takes the CQE on the cqe port, so a released slot can be given to a new command while its CQE still waits there.
 
-nqe_doorbell keeps one waiting SQ tail doorbell and one waiting CQ head doorbell per queue. A newer value replaces a waiting one, so each doorbell carries the newest value when it is sent. Waiting doorbells are sent in round-robin order, one beat per doorbell, and a disabled queue's waiting doorbells are discarded.
+nqe_doorbell keeps one waiting SQ tail doorbell and one waiting CQ head doorbell per queue, and serves the 32 in round-robin order through a select register and the pcie_rq output register, one doorbell per cycle. A request reaches pcie_rq_tvalid two cycles later when the port is idle. A doorbell takes the newest value of its queue and kind when it moves into the output register, and a value that arrives while it waits for pcie_rq_tready makes another doorbell, sent after it, because a stream source must hold its data until the transfer. A disabled queue's doorbells not yet presented are discarded. The CQ head doorbell address is the full 64-bit sum of SQ_DOORBELL[q] and DOORBELL_STRIDE.
 
 Register interface
 ------------------
 
-The configuration, counters and status registers are in the core_clk domain. nqe_regs_axil holds the AXI4-Lite handshake and its address, data, strobe and response registers on cfg_clk at the east edge. It serves one access at a time, a waiting write ahead of a waiting read, and passes it to nqe_regs by a four-phase handshake over the single-cycle paths of Clocks. It raises a request with the address and data. nqe_regs performs the access in the first core_clk cycle that sees the request and raises its acknowledge with the response one cycle later, and both fall in turn. A core reset ends the access with SLVERR (reads return 0). A cfg reset alone abandons the transfer and keeps the configuration, and nqe_regs drops its acknowledge when the request falls. The register map is given in Interface (section AXI4-Lite).
+The configuration, counters and status registers are in the core_clk domain. nqe_regs_axil holds the AXI4-Lite handshake and its address, data, strobe and response registers on cfg_clk at the east edge. It serves one access at a time, a waiting write ahead of a waiting read, and passes it to nqe_regs by a four-phase handshake over the single-cycle paths of Clocks. It raises a request with the address and data. nqe_regs performs the access in the first core_clk cycle that sees the request and raises its acknowledge with the response one cycle later, and both fall in turn. The response is registered on cfg_clk, so a write's response is presented at least two core_clk cycles after the new value is in place, and the units use the new value from the cycle in which the response is presented at the latest. A core reset ends the access with SLVERR (reads return 0). A cfg reset alone abandons the transfer and keeps the configuration. If nqe_regs had seen the request, the write is done with all its strobed bytes, and nqe_regs drops its acknowledge when the request falls.
+
+The AXI4-Lite readies are cfg_clk registers. A path from a core_clk register to an axil\_ output would start at the core_clk edge between two cfg_clk edges and have 1,000 - 900 - 30 = 70 ps, less both clock insertions, so the readies cannot follow the synchronized core reset combinationally. They fall after the first cfg_clk edge that samples it, and a transfer taken at that edge completes with SLVERR without reaching a register. A cfg reset reaches the readies directly, since it is a cfg_clk signal. The register map is given in Interface (section AXI4-Lite).
 
 Port budgets
 ------------
