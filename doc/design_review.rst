@@ -1,7 +1,7 @@
 Design review
 =============
 
-The specification was reviewed before design work by readers who had no part in it and were given only the requirements and the specification. Each case below was worked through step by step and shown to fail before it was accepted. The specification carries every fix. R10 to R12 were found afterwards by reading the specification against its own reset and command identifier rules.
+The specification was reviewed before design work by readers who had no part in it and were given only the requirements and the specification. Each case below was worked through step by step and shown to fail before it was accepted. The specification carries every fix. R10 to R12 were found afterwards by reading the specification against its own reset and command identifier rules, and M1 to M3 by the protocol model of the queues (Murphi), which keeps each rule switchable so that its counterexample can be replayed.
 
 .. list-table::
    :header-rows: 1
@@ -66,9 +66,24 @@ The specification was reviewed before design work by readers who had no part in 
      - A command without a PRP list can free another command's list on the same queue, because the CID's slot field always holds some code.
      - high
      - The CID is {list, slot, iop_tag}, and the monitor releases a slot only when the list flag is set.
-     - slots run. With the pool exhausted, a command without a list on queue 1 completes, and then a CQE on queue 1 with the list flag clear names a slot that queue 1 owns. desc_prp_empty must stay high.
+     - protocol model, which finds the same case with the rule switched off. slots run. With the pool exhausted, a command without a list on queue 1 completes, and then a CQE on queue 1 with the list flag clear names a slot that queue 1 owns. desc_prp_empty must stay high.
    * - R12
      - A core reset inside a PCIe packet leaves the engine and the controller out of step. The engine takes the rest of a request as a new one, and the controller waits for the end of a completion that will not come.
      - high
      - The first-beat flag in tuser starts every request, and beats are discarded until it is seen. The PCIe controller discards a completion that was cut short.
      - core_reset run. core_rst_n is asserted for its minimum length after the first beat of a three-beat CQE write, whose other beats then arrive without the first-beat flag and must be discarded, and a read follows at once. The discard of a cut completion is the controller's duty, and the testbench's pcie_cc checker discards one in the same way.
+   * - M1
+     - The full check counts written commands only. With commands still in the builder, a queue that looks one entry short of full takes another descriptor, and the builder overwrites an SQ entry that the drive has not fetched.
+     - high
+     - The full flag counts the reserved tail, which includes the commands still in the builder.
+     - protocol model. queues run, where drive 5 pauses while descriptors for queue 5 are offered in each cycle until desc_full[5] rises.
+   * - M2
+     - A queue is disabled while the builder still fills a command's PRP list. The disable frees the slot, and another command takes it while the old list words are still to be written.
+     - medium
+     - The builder writes its words in order, so the cancelled command's words land ahead of the later command's, and the later command's slot stays in the busy set until its own last word. The model holds the disable until the builder has no command of the queue, which is the stricter form of the same rule.
+     - protocol model. findings run (a descriptor finished after its queue is disabled, and reads of a PRP slot while it is written). queues run (queue 3 disabled with commands outstanding).
+   * - M3
+     - The IOP stops taking CQEs while its descriptor waits on desc_ready. The descriptor needs space that only forwarded CQEs free, the monitor stops when its output is not taken, and both wait for ever.
+     - medium
+     - No change in the block. Integration states the IOP's duty to keep taking CQEs while a descriptor waits.
+     - protocol model, which deadlocks with the rule switched off.
