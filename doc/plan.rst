@@ -62,7 +62,7 @@ Clocks
    * - cfg_clk
      - 2.0 ns
      - port beside core_clk, divided from the same root outside the block, rising edges aligned with core_clk
-     - nqe_regs_axil (about 150 flops)
+     - nqe_regs_axil (113 flops)
 
 A cfg_clk edge always coincides with a core_clk edge, so a path from one clock to the other is captured 1.0 ns after its launch and is timed as an ordinary single-cycle path. No synchronizer is used between them. The two trees are balanced against each other, because any offset between them counts against both setup and hold of these paths (see Clock plan).
 
@@ -406,7 +406,7 @@ All macro pins are on the left edge of the macro in its LEF, on M4, with the rea
      - north, to the tracker
      - south, from the builder and the bank control
 
-Read data thus reaches the tracker through the channels without crossing a macro, which leaves M5 to M7 over the macros to the power grid and a few north-south control nets. The gaps at the band's ends and between the backs of pairs are about 3 um and hold no cells.
+Read data thus reaches the tracker through the channels without crossing a macro, which leaves M5 to M7 over the macros to the power grid and a few north-south control nets. The gaps at the band's ends and between the backs of pairs are 3 to 5 um wide and hold no cells.
 
 The channel width comes from its routing and its cells. Across the busiest cut of an SQ or PRP channel run about 280 nets: 256 bits of read data after the first mux stage, or the 256-bit write word and the two banks' address and controls. M3, M5 and M7 give 27.8 + 20.8 + 15.6 = 64 vertical tracks per um. With half of them left after the straps and the pin access of 523 pins along each macro edge, the nets need about 9 um. The channel also holds about 3,200 cells: the bank control registers, the first mux stage, and about five hold buffers for each of the 532 macro inputs, because the macros need about 50 ps of hold at each corner. At 0.1 um2 each and 40% density that is another 10 um over the 84 um length. The two needs share the channel's area, and 16 um leaves room for both. The CQ channel carries 2 x 128 bits each way and takes the same width.
 
@@ -478,7 +478,7 @@ The core_clk tree starts with a trunk on M6 and M7 with a non-default rule, from
      - about 530 um
      - 350 ps
 
-The cfg_clk tree reaches about 150 flops at the east edge and is balanced to the mean insertion of core_clk, so that both clocks meet the 80 ps skew target together. The trial tree on the first placement checks each share. The clock insertion and skew script measures both trees on the routed design, at each corner and in both modes.
+The cfg_clk tree reaches the 113 flops of nqe_regs_axil at the east edge and is balanced to the mean insertion of core_clk, so that both clocks meet the 80 ps skew target together. The trial tree on the first placement checks each share. The clock insertion and skew script measures both trees on the routed design, at each corner and in both modes.
 
 Derived stack
 -------------
