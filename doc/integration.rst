@@ -60,7 +60,7 @@ The block's port budgets count from the mean clock arrival at its registers, so 
 Resets and scan
 ---------------
 
-core_rst_n and cfg_rst_n are active low and may be asserted asynchronously, each alone or both in any order. Each is synchronized inside the block, on assertion and release, and must stay low for at least the minimum length that Interface gives (section Clocks and resets). No port accepts a transfer while the logic behind it is in reset.
+core_rst_n and cfg_rst_n are active low and may be asserted asynchronously, each alone or both in any order. Each is synchronized inside the block, on assertion and release, and must stay low for at least the minimum length that Interface gives (section Clocks and resets). No port acts on a transfer while the logic behind it is in reset. The AXI4-Lite readies follow a core reset one cfg_clk edge later, and a transfer taken at that edge ends with SLVERR without reaching a register.
 
 In shift mode test_mode is high, which bypasses the synchronizers, and the tester must hold both reset ports high while it shifts. scan_en is the shift enable and also opens every clock gate. The 16 chains run from scan_in[15:0] to scan_out[15:0] on the west edge.
 
@@ -69,7 +69,7 @@ Duties of the PCIe controller
 
 - Set the first-beat flag in pcie_cq_tuser on the first beat of every request. After a core reset the block discards beats until it sees a beat with the flag set.
 - Discard a completion that a core reset cut short, one whose last beat with pcie_cc_tlast never came.
-- Expect pcie_cq_tready to stay low for the CQ clearing sweep after a core reset (256 cycles) and for 16 cycles after each queue enable.
+- Expect pcie_cq_tready to stay low for the CQ clearing sweep after a core reset (256 cycles) and for 16 cycles for each queue enabled.
 - Expect no completion for a read that the block had accepted before a core reset. A drive sees a completion timeout for such a read, so a core reset is used only while the drives' queues are stopped, or is followed by their reset.
 
 Duties of the I/O processor
@@ -79,7 +79,7 @@ Duties of the I/O processor
 - Keep taking CQEs on the cqe port while a descriptor waits on desc_ready. Space in a full queue and free PRP slots come only from forwarded CQEs, and the monitor stops forwarding when its output is not taken, so an IOP that stops taking CQEs until its descriptor goes through deadlocks with the block.
 - Deliver the beats of a descriptor without long gaps. The descriptor's SQ entry and PRP slot stay busy from its first beat to its last word write, and drive reads of them wait meanwhile.
 - Restart the descriptor stream at a descriptor boundary after a core reset, and rebuild any command that a reset cut short.
-- Program BAR_BASE, the SQ doorbell addresses and DOORBELL_STRIDE before it sets a bit of QUEUE_ENABLE.
+- Program BAR_BASE, the SQ doorbell addresses and DOORBELL_STRIDE before it sets a bit of QUEUE_ENABLE, and send the drive its create command only after the enable's response, because a CQE written while the queue's entries are cleared may be lost.
 
 What the views do not model
 ---------------------------
