@@ -53,7 +53,6 @@ module nqe_inbound (
 
   logic control_clk;
   logic request_clk;
-  logic pending_data_clk;
   logic cqe_data_clk;
 
   logic accept;
@@ -75,17 +74,12 @@ module nqe_inbound (
   logic [15:0] packet_requester_id;
   logic [9:0] packet_tag;
 
-  logic write_expect;
+  logic write_done;
+  logic write_dropping;
   logic write_counted;
-  logic write_end_high;
+  logic write_end_low;
   logic [7:0] write_row;
-
-  logic pending_valid;
-  logic pending_wait;
-  logic pending_forward;
-  logic [7:0] pending_row;
-  logic [1:0] pending_lanes;
-  logic [255:0] pending_data;
+  logic [7:0] write_end_row;
 
   logic split_active;
   logic split_link;
@@ -130,19 +124,20 @@ module nqe_inbound (
 
   logic cqe_beat;
   logic cqe_first;
-  logic cqe_two_words;
-  logic cqe_header_ok;
   logic [7:0] cqe_row;
+  logic [7:0] cqe_end_row;
+  logic cqe_end_low;
+  logic cqe_dropping;
+  logic cqe_counted;
+  logic cqe_past_end;
+  logic cqe_at_end;
   logic cqe_low_used;
   logic cqe_high_used;
-  logic cqe_last_word;
   logic cqe_keep_ok;
-  logic cqe_word_ok;
+  logic cqe_short;
+  logic cqe_bad;
   logic cqe_queue_on;
-  logic cqe_enter;
-  logic cqe_confirm;
-  logic cqe_release;
-  logic cqe_cancel;
+  logic cqe_forward;
   logic cqe_drop;
 
   nqe_clock_gate u_gate_control (
@@ -316,90 +311,57 @@ module nqe_inbound (
   end
 
   // CQE writes
-  // A write may span two words at most. Its first word waits in the pending
-  // register until the second has been checked, so that a write with a bad
-  // second word is dropped whole.
+  // The rules that the header alone decides drop a write whole. A CQE left
+  // incomplete by tkeep is only seen on its own beat, so that beat and the rest
+  // of the write are dropped, and beats already passed on stay written.
   assign cqe_first = in_first & is_write & cq_region;
   assign cqe_beat = in_valid & (cqe_first | (continuing & (packet_kind == KIND_CQE)));
-  assign cqe_two_words = end_dword[10:3] != in_addr[10:3];
-  assign cqe_header_ok = (in_addr[1:0] == 2'b00) & (end_dword[1:0] == 2'b11) & (end_dword[14:11] == 4'b0110) & (~cqe_two_words | (end_dword[10:3] == in_addr[10:3] + 8'd1));
   assign cqe_row = in_first ? in_addr[10:3] : write_row;
+  assign cqe_end_row = in_first ? end_dword[10:3] : write_end_row;
+  assign cqe_end_low = in_first ? ~end_dword[2] : write_end_low;
+  assign cqe_dropping = in_first ? ((in_addr[1:0] != 2'b00) | (end_dword[1:0] != 2'b11) | (end_dword[14:11] != 4'b0110)) : write_dropping;
+  assign cqe_counted = ~in_first & write_counted;
+  assign cqe_past_end = ~in_first & write_done;
+  assign cqe_at_end = cqe_row == cqe_end_row;
   assign cqe_low_used = ~(in_first & in_addr[2]);
-  assign cqe_high_used = in_first ? (cqe_two_words | end_dword[2]) : write_end_high;
-  assign cqe_last_word = ~in_first | ~cqe_two_words;
+  assign cqe_high_used = ~(cqe_at_end & cqe_end_low);
   assign cqe_keep_ok = (~cqe_low_used | (in_keep[3:0] == 4'hF)) & (~cqe_high_used | (in_keep[7:4] == 4'hF));
-  assign cqe_word_ok = (in_first ? cqe_header_ok : write_expect) & cqe_keep_ok & (in_last == cqe_last_word);
+  assign cqe_short = in_last & ~cqe_at_end;
+  assign cqe_bad = cqe_dropping | cqe_past_end | ~cqe_keep_ok | cqe_short;
   assign cqe_queue_on = queue_enable[cqe_row[7:4]];
-  assign cqe_enter = cqe_beat & cqe_word_ok;
-  assign cqe_confirm = cqe_enter & ~in_first;
-  assign cqe_release = pending_valid & (~pending_wait | cqe_confirm);
-  assign cqe_cancel = pending_valid & pending_wait & in_valid & consume & ~cqe_confirm;
-  assign cqe_drop = cqe_beat & ~(in_first ? 1'b0 : write_counted) & (~cqe_word_ok | ~cqe_queue_on);
+  assign cqe_forward = cqe_beat & ~cqe_bad & cqe_queue_on;
+  assign cqe_drop = cqe_beat & (cqe_bad | ~cqe_queue_on) & ~cqe_counted;
 
   always_ff @(posedge control_clk) begin
     if (cqe_beat) begin
       write_row <= cqe_row + 8'd1;
-      write_end_high <= end_dword[2];
-      write_counted <= (~in_first & write_counted) | cqe_drop;
+      write_end_row <= cqe_end_row;
+      write_end_low <= cqe_end_low;
+      write_done <= cqe_at_end | cqe_past_end;
+      write_dropping <= cqe_bad;
+      write_counted <= cqe_counted | cqe_drop;
     end
   end
 
-  always_ff @(posedge control_clk) begin
-    if (reset) begin
-      write_expect <= 1'b0;
-    end else if (in_valid & consume) begin
-      write_expect <= cqe_enter & in_first & cqe_two_words;
-    end
-  end
-
-  // pending word
-  always_ff @(posedge control_clk) begin
-    if (reset) begin
-      pending_valid <= 1'b0;
-    end else if (cqe_enter) begin
-      pending_valid <= 1'b1;
-    end else if (cqe_release | cqe_cancel) begin
-      pending_valid <= 1'b0;
-    end
-    if (cqe_enter) begin
-      pending_wait <= ~cqe_last_word;
-      pending_forward <= cqe_queue_on;
-      pending_row <= cqe_row;
-      pending_lanes <= {cqe_high_used, cqe_low_used};
-    end
-  end
-
-  nqe_clock_gate u_gate_pending_data (
-    .clk         (clk),
-    .enable      (cqe_enter),
-    .test_enable (scan_en),
-    .gated_clk   (pending_data_clk)
-  );
-
-  always_ff @(posedge pending_data_clk) begin
-    pending_data <= in_data;
-  end
-
-  // CQE write register toward the monitor
   always_ff @(posedge control_clk) begin
     if (reset) begin
       cqe_wr_valid <= 1'b0;
     end else begin
-      cqe_wr_valid <= cqe_release & pending_forward;
+      cqe_wr_valid <= cqe_forward;
     end
-    cqe_wr_lanes <= pending_lanes;
-    cqe_wr_addr <= pending_row;
+    cqe_wr_lanes <= {cqe_high_used, cqe_low_used};
+    cqe_wr_addr <= cqe_row;
   end
 
   nqe_clock_gate u_gate_cqe_data (
     .clk         (clk),
-    .enable      (cqe_release & pending_forward),
+    .enable      (cqe_forward),
     .test_enable (scan_en),
     .gated_clk   (cqe_data_clk)
   );
 
   always_ff @(posedge cqe_data_clk) begin
-    cqe_wr_data <= pending_data;
+    cqe_wr_data <= in_data;
   end
 
   // error counts
