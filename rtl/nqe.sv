@@ -132,7 +132,8 @@ module nqe #(
   logic [DEPTH-1:0] entry_active;
   logic [DEPTH-1:0] entry_prp;
   logic [DEPTH-1:0][7:0] entry_block;
-  logic [DEPTH-1:0][1:0] entry_next_slot;
+  logic [DEPTH-1:0][3:0] entry_granted;
+  logic [1:0] grant_slot;
   logic [DEPTH-1:0][DEPTH-1:0] entry_older;
   logic [DEPTH-1:0] grant;
   logic [DEPTH-1:0] hazard;
@@ -144,8 +145,7 @@ module nqe #(
 
   // tracker to completion generator
   logic [DEPTH-1:0] entry_pickable;
-  logic [DEPTH-1:0][3:0] entry_done_age;
-  logic [DEPTH-1:0][1:0] entry_wait;
+  logic [SLOTS-1:0][3:0] slot_age;
   logic [DEPTH-1:0] entry_ur;
   logic [DEPTH-1:0][1:0] entry_start_slot;
   logic [DEPTH-1:0][1:0] entry_last_slot;
@@ -281,17 +281,17 @@ module nqe #(
     .entry_active        (entry_active),
     .entry_prp           (entry_prp),
     .entry_block         (entry_block),
-    .entry_next_slot     (entry_next_slot),
+    .entry_granted       (entry_granted),
     .entry_older         (entry_older),
     .grant               (grant),
+    .grant_slot          (grant_slot),
     .hazard              (hazard),
     .blocked             (blocked),
     .kill                (kill),
     .land_slot           (land_slot),
     .land_data           (land_data),
     .entry_pickable      (entry_pickable),
-    .entry_done_age      (entry_done_age),
-    .entry_wait          (entry_wait),
+    .slot_age            (slot_age),
     .entry_ur            (entry_ur),
     .entry_start_slot    (entry_start_slot),
     .entry_last_slot     (entry_last_slot),
@@ -317,12 +317,13 @@ module nqe #(
     .entry_active     (entry_active),
     .entry_prp        (entry_prp),
     .entry_block      (entry_block),
-    .entry_next_slot  (entry_next_slot),
     .entry_start_slot (entry_start_slot),
     .entry_last_slot  (entry_last_slot),
+    .entry_granted    (entry_granted),
     .entry_older      (entry_older),
     .kill             (kill),
     .grant            (grant),
+    .grant_slot       (grant_slot),
     .hazard           (hazard),
     .blocked          (blocked),
     .build_wr_valid   (build_wr_valid),
@@ -357,8 +358,7 @@ module nqe #(
     .reset               (core_reset),
     .scan_en             (scan_en),
     .entry_pickable      (entry_pickable),
-    .entry_done_age      (entry_done_age),
-    .entry_wait          (entry_wait),
+    .slot_age            (slot_age),
     .entry_older         (entry_older),
     .entry_ur            (entry_ur),
     .entry_start_slot    (entry_start_slot),

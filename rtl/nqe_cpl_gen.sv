@@ -6,8 +6,7 @@ module nqe_cpl_gen #(
   input  logic                                  scan_en,
 
   input  logic [TRACKER_DEPTH-1:0]              entry_pickable,
-  input  logic [TRACKER_DEPTH-1:0][3:0]         entry_done_age,
-  input  logic [TRACKER_DEPTH-1:0][1:0]         entry_wait,
+  input  logic [TRACKER_DEPTH*4-1:0][3:0]       slot_age,
   input  logic [TRACKER_DEPTH-1:0][TRACKER_DEPTH-1:0] entry_older,
   input  logic [TRACKER_DEPTH-1:0]              entry_ur,
   input  logic [TRACKER_DEPTH-1:0][1:0]         entry_start_slot,
@@ -40,6 +39,7 @@ module nqe_cpl_gen #(
   logic out_header_clk;
 
   logic [3:0] age;
+  logic [1:0] need;
   logic [DEPTH-1:0] qualify;
   logic [DEPTH-1:0] choose;
   logic advance;
@@ -85,12 +85,18 @@ module nqe_cpl_gen #(
     .gated_clk   (control_clk)
   );
 
-  // start rule: the last beat of an n-beat chunk was granted at least 4 - n
-  // cycles ago, so every beat lands one cycle before the output takes it
+  // start rule: beat j of a chunk chosen now was granted at least 3 - j edges
+  // ago, so that it lands one cycle before the output register takes it
   always_comb begin
     for (int e = 0; e < DEPTH; e++) begin
-      age = entry_done_age[e];
-      qualify[e] = entry_pickable[e] & age[entry_wait[e]];
+      qualify[e] = entry_pickable[e];
+      for (int b = 0; b < 4; b++) begin
+        age = slot_age[e*4+b];
+        need = 2'd3 - 2'(b) + entry_start_slot[e];
+        if (2'(b) >= entry_start_slot[e] && 2'(b) <= entry_last_slot[e] && !age[need]) begin
+          qualify[e] = 1'b0;
+        end
+      end
     end
   end
 

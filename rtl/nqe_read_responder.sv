@@ -8,12 +8,13 @@ module nqe_read_responder #(
   input  logic [TRACKER_DEPTH-1:0]              entry_active,
   input  logic [TRACKER_DEPTH-1:0]              entry_prp,
   input  logic [TRACKER_DEPTH-1:0][7:0]         entry_block,
-  input  logic [TRACKER_DEPTH-1:0][1:0]         entry_next_slot,
   input  logic [TRACKER_DEPTH-1:0][1:0]         entry_start_slot,
   input  logic [TRACKER_DEPTH-1:0][1:0]         entry_last_slot,
+  input  logic [TRACKER_DEPTH-1:0][3:0]         entry_granted,
   input  logic [TRACKER_DEPTH-1:0][TRACKER_DEPTH-1:0] entry_older,
   input  logic [TRACKER_DEPTH-1:0]              kill,
   output logic [TRACKER_DEPTH-1:0]              grant,
+  output logic [1:0]                            grant_slot,
   output logic [TRACKER_DEPTH-1:0]              hazard,
   output logic [TRACKER_DEPTH-1:0]              blocked,
 
@@ -43,47 +44,50 @@ module nqe_read_responder #(
   logic control_clk;
   logic write_data_clk;
 
-  logic [5:0] entry_bank [DEPTH];
-  logic [7:0] entry_row [DEPTH];
-  logic [1:0] next;
   logic [1:0] start;
   logic [1:0] last;
   logic [7:0] block;
+  logic [7:0] grant_block;
   logic [8:0] member;
-  logic [5:0] bank;
-  logic [DEPTH-1:0] entry_begun;
-  logic [DEPTH-1:0] entry_split;
-  logic [DEPTH-1:0] write_hit;
-  logic [DEPTH-1:0] busy_next;
-  logic [DEPTH-1:0] busy_last;
+  logic [3:0] in_range;
+  logic [3:0] done;
+  logic [3:0] remaining;
+  logic [1:0] busy_half;
+  logic [1:0] write_half;
+  logic [1:0] begun_half;
+  logic [1:0] left_half;
+  logic [1:0] within_half;
+  logic busy_slot;
+  logic write_slot;
+  logic [3:0] slot_free [DEPTH];
+  logic [3:0] slot_wanted [DEPTH];
+  logic [3:0] slot_pick [DEPTH];
+  logic [DEPTH-1:0] more_left;
   logic [DEPTH-1:0] candidate;
   logic [DEPTH-1:0] first_choice;
   logic [DEPTH-1:0] eligible;
   logic [DEPTH-1:0] preferred;
   logic [DEPTH-1:0] contender;
+  logic [DEPTH-1:0] continued;
+  logic [DEPTH-1:0] granted_last;
   logic [5:0] request_bank;
   logic [5:0] refused_bank;
   logic [5:0] write_block;
   logic [5:0] read_want;
   logic [5:0] read_first;
-  logic [5:0] read_only;
-  logic [5:0] read_only_next;
   logic refused_last;
-  logic continuing;
-  logic [DEPTH-1:0] remaining;
-  logic [DEPTH-1:0] grant_last;
+  logic use_preferred;
 
   logic grant_any;
   logic [INDEX_WIDTH-1:0] grant_index;
-  logic [1:0] grant_slot_next;
   logic [5:0] grant_bank_next;
   logic [7:0] grant_row_next;
 
-  logic grant_valid;
-  logic [INDEX_WIDTH-1:0] grant_entry;
-  logic [1:0] grant_slot;
-  logic [5:0] grant_bank;
-  logic [7:0] grant_row;
+  logic grant_stage_valid;
+  logic [INDEX_WIDTH-1:0] grant_stage_entry;
+  logic [1:0] grant_stage_slot;
+  logic [5:0] grant_stage_bank;
+  logic [7:0] grant_stage_row;
 
   logic write_valid;
   logic [5:0] write_bank;
@@ -106,78 +110,79 @@ module nqe_read_responder #(
     .gated_clk   (control_clk)
   );
 
-  // next beat of each entry: bank, row and hazard
-  // An entry not yet begun is not read while it or the chunk's last entry is
-  // busy. An entry begun before the builder took it is finished unless a
-  // write to it is accepted first, because the data read so far is still the
-  // whole old entry until then.
-  always_comb begin
-    for (int e = 0; e < DEPTH; e++) begin
-      next = entry_next_slot[e];
-      start = entry_start_slot[e];
-      last = entry_last_slot[e];
-      block = entry_block[e];
-      grant_last[e] = next == last;
-      if (entry_prp[e]) begin
-        entry_bank[e] = {next[0], ~next[0], 4'b0000};
-        entry_row[e] = {block[6:0], next[1]};
-        entry_begun[e] = next != start;
-        entry_split[e] = 1'b0;
-        write_hit[e] = build_wr_accept & build_wr_prp & (build_wr_addr[7:1] == block[6:0]);
-      end else begin
-        entry_bank[e] = {2'b00, 4'b0001 << next};
-        entry_row[e] = block;
-        entry_begun[e] = next[0] & (next != start);
-        entry_split[e] = next[1] != last[1];
-        write_hit[e] = build_wr_accept & ~build_wr_prp & (build_wr_addr == block) & (build_wr_bank[1] == next[1]);
-      end
-      busy_next[e] = 1'b0;
-      busy_last[e] = 1'b0;
-      for (int m = 0; m < 4; m++) begin
-        member = busy_index[m];
-        if (busy_valid[m] && busy_prp[m] == entry_prp[e]) begin
-          if (entry_prp[e] && member[6:0] == block[6:0]) begin
-            busy_next[e] = 1'b1;
-            busy_last[e] = 1'b1;
-          end
-          if (!entry_prp[e] && member[8:1] == block) begin
-            if (member[0] == next[1]) begin
-              busy_next[e] = 1'b1;
-            end
-            if (member[0] == last[1]) begin
-              busy_last[e] = 1'b1;
-            end
-          end
-        end
-      end
-      hazard[e] = (entry_begun[e] ? write_hit[e] : busy_next[e]) | (entry_split[e] & busy_last[e]);
-      blocked[e] = busy_next[e] | busy_last[e];
-    end
-  end
-
   // bank arbitration against the builder
-  // The accept comes from registers alone. The builder waits for a bank where
-  // a read lost the last conflict, or where every read left waiting at the end
-  // of the last cycle needs that bank, but never for two cycles in a row.
+  // The accept comes from registers alone: the builder waits once after a
+  // read found no bank at all because of its write, never two cycles in a row.
   assign request_bank = build_wr_prp ? {build_wr_bank[0], ~build_wr_bank[0], 4'b0000} : {2'b00, 4'b0001 << build_wr_bank};
-  assign build_wr_accept = build_wr_valid & (refused_last | ~|(request_bank & (read_first | read_only)));
+  assign build_wr_accept = build_wr_valid & (refused_last | ~|(request_bank & read_first));
   assign write_block = request_bank & {6{build_wr_accept}};
   assign refused_bank = request_bank & {6{build_wr_valid & ~build_wr_accept}};
 
+  // beats of each entry that may be read now
+  // The beats of a chunk may be read in any order, so that a chunk that is not
+  // yet begun can start in any bank that it needs. An SQ entry of the chunk
+  // that is not begun is not read while it is busy. One that is begun is
+  // finished unless a write to it is accepted first, because the words read
+  // so far are the whole old entry until then.
   always_comb begin
     for (int e = 0; e < DEPTH; e++) begin
+      start = entry_start_slot[e];
+      last = entry_last_slot[e];
+      block = entry_block[e];
+      done = entry_granted[e];
+      for (int b = 0; b < 4; b++) begin
+        in_range[b] = (2'(b) >= start) && (2'(b) <= last);
+      end
+      remaining = in_range & ~done;
+      busy_half = '0;
+      busy_slot = 1'b0;
+      for (int m = 0; m < 4; m++) begin
+        member = busy_index[m];
+        if (busy_valid[m] && busy_prp[m] && member[6:0] == block[6:0]) begin
+          busy_slot = 1'b1;
+        end
+        if (busy_valid[m] && !busy_prp[m] && member[8:1] == block) begin
+          busy_half[member[0]] = 1'b1;
+        end
+      end
+      write_slot = build_wr_accept & build_wr_prp & (build_wr_addr[7:1] == block[6:0]);
+      write_half[0] = build_wr_accept & ~build_wr_prp & (build_wr_addr == block) & ~build_wr_bank[1];
+      write_half[1] = build_wr_accept & ~build_wr_prp & (build_wr_addr == block) & build_wr_bank[1];
+      begun_half = {|(in_range[3:2] & done[3:2]), |(in_range[1:0] & done[1:0])};
+      left_half = {|remaining[3:2], |remaining[1:0]};
+      within_half = {|in_range[3:2], |in_range[1:0]};
+      if (entry_prp[e]) begin
+        hazard[e] = |remaining & (|done ? write_slot : busy_slot);
+        blocked[e] = busy_slot;
+        slot_free[e] = remaining & ~{write_block[5], write_block[4], write_block[5], write_block[4]};
+      end else begin
+        hazard[e] = |(left_half & ((begun_half & write_half) | (~begun_half & busy_half)));
+        blocked[e] = |(within_half & busy_half);
+        slot_free[e] = remaining & ~write_block[3:0];
+      end
+      slot_wanted[e] = remaining;
       candidate[e] = entry_active[e] & ~hazard[e];
-      eligible[e] = candidate[e] & ~|(entry_bank[e] & write_block);
+      eligible[e] = candidate[e] & |slot_free[e];
+      if (entry_prp[e]) begin
+        preferred[e] = eligible[e] & |(slot_free[e] & {refused_bank[5], refused_bank[4], refused_bank[5], refused_bank[4]});
+      end else begin
+        preferred[e] = eligible[e] & |(slot_free[e] & refused_bank[3:0]);
+      end
     end
   end
 
-  // A read loses a bank only when the write takes the bank of the beat that
-  // the grant would have chosen without it.
+  // A read loses a bank only when the write takes the bank of the first beat
+  // that the grant would have read without it and the grant finds no beat at
+  // all.
   always_comb begin
     read_want = '0;
     for (int e = 0; e < DEPTH; e++) begin
       first_choice[e] = candidate[e] & ~|(candidate & entry_older[e]);
-      read_want = read_want | (entry_bank[e] & {6{first_choice[e]}});
+      if (first_choice[e] && entry_prp[e]) begin
+        read_want = read_want | {|(slot_wanted[e] & 4'b1010), |(slot_wanted[e] & 4'b0101), 4'b0000};
+      end else if (first_choice[e]) begin
+        read_want = read_want | {2'b00, slot_wanted[e]};
+      end
     end
   end
 
@@ -195,16 +200,77 @@ module nqe_read_responder #(
     end
   end
 
-  // banks that the waiting reads alone need in the next cycle
+  always_ff @(posedge control_clk) begin
+    if (reset) begin
+      refused_last <= 1'b0;
+    end else begin
+      refused_last <= build_wr_valid & ~build_wr_accept;
+    end
+  end
+
+  // one beat among all entries
+  // A chunk granted in the last cycle goes on first, so that a chunk started
+  // out of age order around a builder write completes whole and can take the
+  // output slot of the one it passed. In a cycle where the builder waits for
+  // its turn, the oldest read of that bank comes next, then the oldest read.
   always_comb begin
-    continuing = |(grant & ~grant_last);
-    remaining = candidate & ~grant;
-    for (int m = 0; m < 6; m++) begin
-      read_only_next[m] = ~continuing & |remaining;
-      for (int e = 0; e < DEPTH; e++) begin
-        bank = entry_bank[e];
-        if (remaining[e] && !bank[m]) begin
-          read_only_next[m] = 1'b0;
+    continued = eligible & granted_last;
+    use_preferred = ~|continued & |preferred;
+    if (|continued) begin
+      contender = continued;
+    end else if (use_preferred) begin
+      contender = preferred;
+    end else begin
+      contender = eligible;
+    end
+    for (int e = 0; e < DEPTH; e++) begin
+      grant[e] = contender[e] & ~|(contender & entry_older[e]);
+    end
+  end
+
+  // beat of each entry: the first free one in address order, or the one in
+  // the bank that the builder left
+  always_comb begin
+    for (int e = 0; e < DEPTH; e++) begin
+      slot_pick[e] = '0;
+      for (int b = 3; b >= 0; b--) begin
+        if (slot_free[e][b]) begin
+          slot_pick[e] = 4'(1 << b);
+        end
+      end
+      if (use_preferred) begin
+        for (int b = 3; b >= 0; b--) begin
+          if (slot_free[e][b] && ((entry_prp[e] && refused_bank[4 + b % 2]) || (!entry_prp[e] && refused_bank[b]))) begin
+            slot_pick[e] = 4'(1 << b);
+          end
+        end
+      end
+      more_left[e] = |(slot_wanted[e] & ~slot_pick[e]);
+    end
+  end
+
+  always_comb begin
+    grant_any = |eligible;
+    grant_index = '0;
+    grant_slot = '0;
+    grant_bank_next = '0;
+    grant_row_next = '0;
+    grant_block = '0;
+    for (int e = 0; e < DEPTH; e++) begin
+      if (grant[e]) begin
+        grant_index = grant_index | INDEX_WIDTH'(e);
+        for (int b = 0; b < 4; b++) begin
+          if (slot_pick[e][b]) begin
+            grant_slot = grant_slot | 2'(b);
+            grant_block = entry_block[e];
+            if (entry_prp[e]) begin
+              grant_bank_next = grant_bank_next | {b % 2 == 1, b % 2 == 0, 4'b0000};
+              grant_row_next = grant_row_next | {grant_block[6:0], b / 2 == 1};
+            end else begin
+              grant_bank_next = grant_bank_next | {2'b00, 4'(1 << b)};
+              grant_row_next = grant_row_next | grant_block;
+            end
+          end
         end
       end
     end
@@ -212,55 +278,25 @@ module nqe_read_responder #(
 
   always_ff @(posedge control_clk) begin
     if (reset) begin
-      read_only <= '0;
-      refused_last <= 1'b0;
+      granted_last <= '0;
     end else begin
-      read_only <= read_only_next;
-      refused_last <= build_wr_valid & ~build_wr_accept;
-    end
-  end
-
-  // oldest eligible beat
-  // In a cycle where the builder waits for its turn, the oldest read of that
-  // bank takes it, so that a pending builder write never leaves a read
-  // stranded behind it in the next cycle.
-  always_comb begin
-    for (int e = 0; e < DEPTH; e++) begin
-      preferred[e] = eligible[e] & |(entry_bank[e] & refused_bank);
-    end
-    contender = (|preferred) ? preferred : eligible;
-    for (int e = 0; e < DEPTH; e++) begin
-      grant[e] = contender[e] & ~|(contender & entry_older[e]);
-    end
-  end
-
-  always_comb begin
-    grant_any = |eligible;
-    grant_index = '0;
-    grant_slot_next = '0;
-    grant_bank_next = '0;
-    grant_row_next = '0;
-    for (int e = 0; e < DEPTH; e++) begin
-      grant_index = grant_index | ({INDEX_WIDTH{grant[e]}} & INDEX_WIDTH'(e));
-      grant_slot_next = grant_slot_next | ({2{grant[e]}} & entry_next_slot[e]);
-      grant_bank_next = grant_bank_next | ({6{grant[e]}} & entry_bank[e]);
-      grant_row_next = grant_row_next | ({8{grant[e]}} & entry_row[e]);
+      granted_last <= grant & more_left;
     end
   end
 
   // grant and write request registers
   always_ff @(posedge control_clk) begin
     if (reset) begin
-      grant_valid <= 1'b0;
+      grant_stage_valid <= 1'b0;
       write_valid <= 1'b0;
     end else begin
-      grant_valid <= grant_any;
+      grant_stage_valid <= grant_any;
       write_valid <= build_wr_accept;
     end
-    grant_entry <= grant_index;
-    grant_slot <= grant_slot_next;
-    grant_bank <= grant_bank_next;
-    grant_row <= grant_row_next;
+    grant_stage_entry <= grant_index;
+    grant_stage_slot <= grant_slot;
+    grant_stage_bank <= grant_bank_next;
+    grant_stage_row <= grant_row_next;
     write_bank <= request_bank;
     write_addr <= build_wr_addr;
   end
@@ -284,7 +320,7 @@ module nqe_read_responder #(
       logic wdata_clk;
       logic [255:0] wdata;
 
-      assign bank_read = grant_valid & grant_bank[m];
+      assign bank_read = grant_stage_valid & grant_stage_bank[m];
       assign bank_write = write_valid & write_bank[m];
 
       always_ff @(posedge control_clk) begin
@@ -295,7 +331,7 @@ module nqe_read_responder #(
           bank_ce[m] <= bank_read | bank_write;
           bank_we[m] <= bank_write;
         end
-        bank_addr[m] <= bank_write ? write_addr : grant_row;
+        bank_addr[m] <= bank_write ? write_addr : grant_stage_row;
       end
 
       nqe_clock_gate u_gate_wdata (
@@ -321,7 +357,7 @@ module nqe_read_responder #(
       read_select <= '0;
       land_slot <= '0;
     end else begin
-      bank_stage_valid <= grant_valid & ~kill[grant_entry];
+      bank_stage_valid <= grant_stage_valid & ~kill[grant_stage_entry];
       macro_stage_valid <= bank_stage_valid & ~kill[bank_stage_entry];
       read_select <= bank_stage_bank & {6{bank_stage_valid}};
       for (int e = 0; e < DEPTH; e++) begin
@@ -330,9 +366,9 @@ module nqe_read_responder #(
         end
       end
     end
-    bank_stage_entry <= grant_entry;
-    bank_stage_slot <= grant_slot;
-    bank_stage_bank <= grant_bank;
+    bank_stage_entry <= grant_stage_entry;
+    bank_stage_slot <= grant_stage_slot;
+    bank_stage_bank <= grant_stage_bank;
     macro_stage_entry <= bank_stage_entry;
     macro_stage_slot <= bank_stage_slot;
   end
@@ -341,7 +377,7 @@ module nqe_read_responder #(
     if (!reset) begin
       assert ((grant & (grant - 1'b1)) == '0);
       assert ((grant & ~entry_active) == '0);
-      assert (!(grant_valid && write_valid && (grant_bank & write_bank) != '0));
+      assert (!(grant_stage_valid && write_valid && (grant_stage_bank & write_bank) != '0));
     end
   end
 

@@ -33,9 +33,10 @@ module nqe_tracker #(
   output logic [TRACKER_DEPTH-1:0]              entry_active,
   output logic [TRACKER_DEPTH-1:0]              entry_prp,
   output logic [TRACKER_DEPTH-1:0][7:0]         entry_block,
-  output logic [TRACKER_DEPTH-1:0][1:0]         entry_next_slot,
+  output logic [TRACKER_DEPTH-1:0][3:0]         entry_granted,
   output logic [TRACKER_DEPTH-1:0][TRACKER_DEPTH-1:0] entry_older,
   input  logic [TRACKER_DEPTH-1:0]              grant,
+  input  logic [1:0]                            grant_slot,
   input  logic [TRACKER_DEPTH-1:0]              hazard,
   input  logic [TRACKER_DEPTH-1:0]              blocked,
   output logic [TRACKER_DEPTH-1:0]              kill,
@@ -44,8 +45,7 @@ module nqe_tracker #(
   input  logic [255:0]                          land_data,
 
   output logic [TRACKER_DEPTH-1:0]              entry_pickable,
-  output logic [TRACKER_DEPTH-1:0][3:0]         entry_done_age,
-  output logic [TRACKER_DEPTH-1:0][1:0]         entry_wait,
+  output logic [TRACKER_DEPTH*4-1:0][3:0]       slot_age,
   output logic [TRACKER_DEPTH-1:0]              entry_ur,
   output logic [TRACKER_DEPTH-1:0][1:0]         entry_start_slot,
   output logic [TRACKER_DEPTH-1:0][1:0]         entry_last_slot,
@@ -66,7 +66,7 @@ module nqe_tracker #(
   localparam int DEPTH = TRACKER_DEPTH;
   localparam int SLOTS = TRACKER_DEPTH * 4;
   localparam int GROUPS = (TRACKER_DEPTH + 3) / 4;
-  localparam int HEADER_WIDTH = 68;
+  localparam int HEADER_WIDTH = 66;
 
   logic control_clk;
 
@@ -79,15 +79,15 @@ module nqe_tracker #(
   logic [DEPTH-1:0] held_once;
   logic [DEPTH-1:0] hold_pulse;
   logic [DEPTH-1:0] chain;
-  logic [3:0] done_age [DEPTH];
-  logic [1:0] next_slot [DEPTH];
+  logic [3:0] age [SLOTS];
+  logic [3:0] granted [DEPTH];
+  logic [3:0] in_range [DEPTH];
   logic [DEPTH-1:0] ancestor [DEPTH];
 
   logic [DEPTH*DEPTH-1:0] older_pair;
   wire [HEADER_WIDTH-1:0] header_q [DEPTH];
   wire [255:0] slot_q [SLOTS];
   logic [DEPTH-1:0] header_tail;
-  logic [9:0] word;
 
   logic [DEPTH-1:0] free_pick;
   logic [DEPTH-1:0] older_row;
@@ -98,8 +98,10 @@ module nqe_tracker #(
   logic [DEPTH-1:0] to_rest;
   logic [DEPTH-1:0] rest_pick;
   logic [DEPTH-1:0] rest_free;
-  logic [DEPTH-1:0] last_grant;
-  logic [1:0] alloc_wait;
+  logic [DEPTH-1:0] all_granted;
+  logic [DEPTH-1:0] self_grant;
+  logic [1:0] alloc_start;
+  logic [1:0] alloc_last;
   logic [4:0] free_count;
   logic [GROUPS-1:0][2:0] group_count;
 
@@ -118,9 +120,8 @@ module nqe_tracker #(
   end
 
   assign alloc = free_pick & {DEPTH{alloc_valid}};
-  // an unsupported request waits as a one-beat chunk would, so every read
-  // completes at the same edge when uncontended
-  assign alloc_wait = alloc_ur ? 2'd3 : alloc_word[1:0] + ~alloc_last_slot;
+  assign alloc_start = alloc_ur ? 2'd0 : alloc_word[1:0];
+  assign alloc_last = alloc_ur ? 2'd0 : alloc_last_slot;
 
   // age order, kept as the upper triangle: bit i * DEPTH + j (i < j) is set
   // while entry i is older than entry j
@@ -156,14 +157,20 @@ module nqe_tracker #(
   // grant made in between is killed in the read pipeline like any other.
   always_comb begin
     for (int e = 0; e < DEPTH; e++) begin
+      for (int b = 0; b < 4; b++) begin
+        granted[e][b] = age[e*4+b][0];
+        in_range[e][b] = (2'(b) >= entry_start_slot[e]) && (2'(b) <= entry_last_slot[e]);
+      end
+      all_granted[e] = (in_range[e] & ~granted[e]) == 4'b0000;
       drop[e] = valid[e] & ~rest[e] & |(ancestor[e] & hold_pulse);
-      entry_active[e] = valid[e] & ~rest[e] & ~entry_ur[e] & ~held[e] & ~done_age[e][0] & ~drop[e];
-      hold[e] = entry_active[e] & hazard[e];
-      release_hold[e] = valid[e] & held[e] & ~blocked[e];
-      last_grant[e] = (grant[e] & (next_slot[e] == entry_last_slot[e])) | (valid[e] & entry_ur[e] & ~done_age[e][0]);
+      entry_active[e] = valid[e] & ~rest[e] & ~entry_ur[e] & ~held[e] & ~all_granted[e] & ~drop[e];
+      self_grant[e] = valid[e] & entry_ur[e] & ~granted[e][0];
       to_rest[e] = finish[e] & held_once[e] & ~header_tail[e];
     end
   end
+
+  assign hold = entry_active & hazard;
+  assign release_hold = valid & held & ~blocked;
 
   assign kill = hold | drop;
   assign split_abort = |(chain & hold_pulse);
@@ -243,8 +250,6 @@ module nqe_tracker #(
       if (alloc[e]) begin
         started[e] <= 1'b0;
         held_once[e] <= 1'b0;
-        next_slot[e] <= alloc_word[1:0];
-        done_age[e] <= 4'b0000;
       end else begin
         if (pick[e]) begin
           started[e] <= 1'b1;
@@ -252,17 +257,23 @@ module nqe_tracker #(
         if (hold[e]) begin
           held_once[e] <= 1'b1;
         end
-        if (grant[e]) begin
-          next_slot[e] <= next_slot[e] + 2'd1;
-        end else if (release_hold[e]) begin
-          next_slot[e] <= entry_start_slot[e];
-        end
-        if (hold[e]) begin
-          done_age[e] <= 4'b0000;
-        end else if (last_grant[e]) begin
-          done_age[e] <= 4'b0001;
+      end
+    end
+  end
+
+  // grant age of every beat slot: bit k is set once the beat was granted at
+  // least k edges ago
+  // An unsupported request grants its slot 0 to itself one cycle after it is
+  // written, so that it leaves at the same edge as an uncontended one-beat read.
+  always_ff @(posedge control_clk) begin
+    for (int e = 0; e < DEPTH; e++) begin
+      for (int b = 0; b < 4; b++) begin
+        if (alloc[e] | hold[e]) begin
+          age[e*4+b] <= 4'b0000;
+        end else if ((grant[e] && grant_slot == 2'(b)) || (self_grant[e] && b == 0)) begin
+          age[e*4+b] <= 4'b0001;
         end else begin
-          done_age[e] <= {done_age[e][2:0], done_age[e][0]};
+          age[e*4+b] <= {age[e*4+b][2:0], age[e*4+b][0]};
         end
       end
     end
@@ -297,7 +308,7 @@ module nqe_tracker #(
       for (int b = 0; b < 4; b++) begin
         if (alloc[e] | kill[e]) begin
           landed[e*4+b] <= 1'b0;
-        end else if (grant[e] && next_slot[e] == 2'(b)) begin
+        end else if (grant[e] && grant_slot == 2'(b)) begin
           landed[e*4+b] <= 1'b0;
         end else if (land_slot[e*4+b]) begin
           landed[e*4+b] <= 1'b1;
@@ -321,7 +332,7 @@ module nqe_tracker #(
       logic [HEADER_WIDTH-1:0] header;
 
       always_ff @(posedge header_clk) begin
-        header <= {alloc_ur, alloc_prp, alloc_tail, alloc_word, alloc_last_slot, alloc_wait, alloc_lower_address, alloc_end_lane, alloc_remaining, alloc_dwords, alloc_requester_id, alloc_tag};
+        header <= {alloc_ur, alloc_prp, alloc_tail, alloc_word[9:2], alloc_start, alloc_last, alloc_lower_address, alloc_end_lane, alloc_remaining, alloc_dwords, alloc_requester_id, alloc_tag};
       end
 
       assign header_q[g] = header;
@@ -330,11 +341,8 @@ module nqe_tracker #(
 
   always_comb begin
     for (int e = 0; e < DEPTH; e++) begin
-      {entry_ur[e], entry_prp[e], header_tail[e], word, entry_last_slot[e], entry_wait[e], entry_lower_address[e], entry_end_lane[e], entry_remaining[e], entry_dwords[e], entry_requester_id[e], entry_tag[e]} = header_q[e];
-      entry_block[e] = word[9:2];
-      entry_start_slot[e] = word[1:0];
-      entry_next_slot[e] = next_slot[e];
-      entry_done_age[e] = done_age[e];
+      {entry_ur[e], entry_prp[e], header_tail[e], entry_block[e], entry_start_slot[e], entry_last_slot[e], entry_lower_address[e], entry_end_lane[e], entry_remaining[e], entry_dwords[e], entry_requester_id[e], entry_tag[e]} = header_q[e];
+      entry_granted[e] = granted[e];
       entry_pickable[e] = valid[e] & ~rest[e] & ~started[e] & ~|ancestor[e];
     end
   end
@@ -364,6 +372,7 @@ module nqe_tracker #(
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
       buffer[s] = slot_q[s];
+      slot_age[s] = age[s];
     end
   end
 
