@@ -79,7 +79,7 @@ Duties of the I/O processor
 - Keep taking CQEs on the cqe port while a descriptor waits on desc_ready. Space in a full queue and free PRP slots come only from forwarded CQEs, and the monitor stops forwarding when its output is not taken, so an IOP that stops taking CQEs until its descriptor goes through deadlocks with the block.
 - Deliver the beats of a descriptor without long gaps. The descriptor's SQ entry and PRP slot stay busy from its first beat to its last word write, and drive reads of them wait meanwhile.
 - Restart the descriptor stream at a descriptor boundary after a core reset, and rebuild any command that a reset cut short.
-- Program BAR_BASE, the SQ doorbell addresses and DOORBELL_STRIDE before it sets a bit of QUEUE_ENABLE, and send the drive its create command only after the enable's response, because a CQE written while the queue's entries are cleared may be lost.
+- Program BAR_BASE, the SQ doorbell addresses and DOORBELL_STRIDE before it sets a bit of QUEUE_ENABLE, and send the drive its create command only once STATUS bit 0 shows the clearing done, because a CQE written while the queue's entries are cleared may be lost.
 
 What the views do not model
 ---------------------------
