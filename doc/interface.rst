@@ -456,9 +456,9 @@ Where two requests meet on one address or resource, the outcome is as follows.
    * - Case
      - Outcome
    * - drive read of an SQ entry or PRP slot that the builder is writing
-     - The builder marks the entry and the slot busy from the cycle after it takes beat 0 of the descriptor, before any of their words is written, until their last word is written. A chunk does not begin reading a busy entry, nor the first of two SQ entries while the second is busy. A chunk that began an entry before it became busy finishes it, unless a builder write to the entry is accepted first, in which case the chunk drops the beats it has read and reads them all again once the entry is written. The completion carries each entry wholly old or wholly new.
+     - The builder marks the entry and the slot busy from the cycle after it takes beat 0 of the descriptor, before any of their words is written, until their last word is written. A chunk does not read on while an entry that it still needs and has not begun is busy. A chunk that began an entry before it became busy finishes it, unless a builder write to the entry is accepted first, in which case the chunk drops the beats it has read and reads them all again once the entry is written. The completion carries each entry wholly old or wholly new.
    * - builder write and drive read in one bank in one cycle
-     - The builder's write goes first. The read goes first instead when, at the previous conflict in that bank, it lost and no other read could be granted, or when every waiting read needs that bank. The builder never waits two cycles in a row.
+     - The builder's write goes first. The read goes first instead when, at the previous conflict in that bank, it lost and no other read could be granted. The builder never waits two cycles in a row.
    * - chunks of one request
      - Completions leave in address order.
    * - completions of different requests

@@ -263,23 +263,29 @@ Completion start rule
 
 The output register takes beat j (from 0) of a chunk at edge T + j, and the beat must be in its slot by the edge before. A chunk may therefore start at edge T only if each beat j was granted by edge T + j - 5. Its beats then leave on consecutive edges, and pcie_cc_tvalid stays high inside a completion. For example, a two-beat chunk whose beat 0 is granted at edge 2 and whose beat 1 loses its bank to a builder write and is granted at edge 4 starts at edge 8, not at edge 7.
 
-Each buffer slot has a landed flag, which the grant of its beat clears and the landing sets. A landing that belongs to a grant dropped since (see Hazards) is discarded, so that a re-granted slot cannot carry a stale word. While the oldest chunk cannot start, the generator takes the oldest one that can, among chunks that are next in address order within their request. In terms of the last beat (n - 1) of an n-beat chunk, which is granted after the others, the rule is that it was granted by edge T + n - 6.
+Each buffer slot has a landed flag, which the grant of its beat clears and the landing sets. A landing that belongs to a grant dropped since (see Hazards) is discarded, so that a re-granted slot cannot carry a stale word. While the oldest chunk cannot start, the generator takes the oldest one that can, among chunks that are next in address order within their request. Each slot keeps the age of its grant, so the generator checks the rule for each beat in the choosing cycle.
 
 Grant and bank arbitration
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-One read beat is granted per cycle among all entries, oldest first, into a bank that the builder is not writing in that cycle. The grant and the hazard check on the addressed entry resolve in the same cycle. A write accepted in a cycle and a read granted in the same cycle reach the bank control registers on the same edge and cannot name the same bank, and the accesses of one bank reach the macro in the order in which they were accepted or granted.
+One read beat is granted per cycle, into a bank that the builder is not writing in that cycle. The beats of a chunk may be granted in any order, and the grant takes the chosen chunk's first beat in address order whose bank is free. Aligned reads (every SQE fetch, every 128-byte block, every PRP list) begin in the same bank, so with the beats in address order the waiting chunks would all need one bank at chunk boundaries, and a builder write to it would leave the grant without a beat. The beats still leave in address order. The chunk is chosen in this order:
 
-In a conflict between a builder write and a read in one bank, the write goes first, unless a read lost in that bank at the previous conflict. A read counts as lost only when the write took the bank of the beat that the grant would otherwise have chosen and no other beat could be granted in that cycle, so that a conflict that costs the completion stream nothing does not slow the builder. The builder also waits for a bank that every read left waiting at the end of the last cycle needs, unless a chunk is in the middle of its beats. It never waits two cycles in a row. The accept comes from registers alone, so that the builder's accept does not depend on the grant logic in the same cycle. In a cycle where the builder waits, the oldest read of that bank takes the grant.
+1. the chunk granted in the last cycle, if it has a beat left that can be read now, so that a chunk started out of age order completes whole,
+2. in a cycle where the builder waits, the oldest chunk with a beat in that bank,
+3. the oldest chunk with a beat that can be read now.
+
+The grant and the hazard check on the addressed entry resolve in the same cycle. A write accepted in a cycle and a read granted in the same cycle reach the bank control registers on the same edge and cannot name the same bank, and the accesses of one bank reach the macro in the order in which they were accepted or granted.
+
+In a conflict between a builder write and a read in one bank, the write goes first, unless a read lost in that bank at the previous conflict. A read counts as lost only when the write took the bank of the beat that the grant would otherwise have chosen and no other beat could be granted in that cycle, so that a conflict that costs the completion stream nothing does not slow the builder. It never waits two cycles in a row. The accept comes from registers alone, so that the builder's accept does not depend on the grant logic in the same cycle. In a cycle where the builder waits, the oldest read of that bank takes the grant.
 
 One grant per cycle against one beat out per cycle leaves no spare read bandwidth. A cycle without a grant in a saturated workload is a beat lost for good, so the grant must find an eligible beat in each cycle. The interleaving spreads the live chunks' next beats over six banks, of which the builder takes at most one per cycle.
 
 Hazards and held requests
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The builder marks an SQ entry or a PRP slot busy from the edge that takes beat 0 of its descriptor until its last word write is accepted. With at most two commands in flight the busy set has at most four members. In each cycle each entry with beats left compares them with the PRP slot of its chunk, or with the SQEs of its next beat and of its last beat. A chunk does not begin an SQE or a PRP list that is busy, and does not read the first of its two SQEs while the second is busy. A chunk that began an SQE or a PRP list before it became busy may finish it, because its words stay old until the builder's first write to it is accepted. If a builder write to it is accepted before the chunk has finished, the chunk is held.
+The builder marks an SQ entry or a PRP slot busy from the edge that takes beat 0 of its descriptor until its last word write is accepted. With at most two commands in flight the busy set has at most four members. In each cycle each entry with beats left compares them with the PRP slot of its chunk, or with the SQEs of its next beat and of its last beat. A chunk covers one or two SQEs, or one PRP list. An SQE or list of the chunk that it has not begun (none of its words granted) must not be busy while the chunk still needs it. One that it has begun may be finished while busy, because its words stay old until the builder's first write to it is accepted. The chunk is held when a not yet begun SQE or list is busy, or when a builder write to a begun one is accepted before its last word is granted.
 
-A held chunk drops the beats it has been granted, and the read pipeline kills their landings at each stage. It keeps its entry, and once neither its next nor its last entry is busy, it reads all its beats again from the first. A chunk that waits on a busy entry before its first grant counts as held too. A member becomes visible before the first write of its entry is accepted, and the accesses of a bank keep their order, so each chunk returns each SQE and each PRP list wholly old or wholly new.
+A held chunk drops the beats it has been granted, and the read pipeline kills their landings at each stage. It keeps its entry, clears its grant ages, and reads all its beats again once none of its SQEs or lists is busy. A chunk that waits on a busy entry before its first grant counts as held too. A member becomes visible before the first write of its entry is accepted, and the accesses of a bank keep their order, so each chunk returns each SQE and each PRP list wholly old or wholly new.
 
 The later chunks of a held request drop their beats and free their entries one cycle after the hold, and the decoder stops splitting that request in the same cycle. The held entry keeps the rest of the request, whose start and length follow from its own header. When the held chunk's last beat has left, the entry stays occupied until the decoder takes the rest, ahead of new requests once it has finished the request it is splitting. A held request therefore costs one entry, however long it is. The decoder splits one request at a time, so the chunks of a request take consecutive allocations.
 
