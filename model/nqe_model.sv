@@ -214,7 +214,7 @@ package nqe_model_pkg;
         sq_head[q] = 0;
         sq_tail[q] = 0;
         cq_head[q] = 0;
-        cq_phase[q] = 1;
+        cq_phase[q] = 0;
         cq_forward_count[q] = 0;
         cq_rung_count[q] = 0;
         begin
@@ -277,7 +277,7 @@ package nqe_model_pkg;
 
     function bit register_mapped(int address, output bit read_only);
       read_only = 0;
-      if (address[1:0] != 0) return 0;
+      address[1:0] = 0;
       case (address)
         'h000, 'h004: begin read_only = 1; return 1; end
         'h008, 'h00C, 'h010, 'h014: return 1;
@@ -308,6 +308,7 @@ package nqe_model_pkg;
     // value of a RW register as it reads back
     function bit [31:0] register_value(int address);
       int q;
+      address[1:0] = 0;
       case (address)
         'h000: return ID_VALUE;
         'h008: return {16'h0, queue_enable};
@@ -346,7 +347,9 @@ package nqe_model_pkg;
     // the new values of the registers that shape traffic, once this write has applied
     function void register_write_begin(longint t, int address, bit [31:0] value, bit [3:0] strobe);
       bit [31:0] merged;
-      int q = (address - 'h100) / 16;
+      int q;
+      address[1:0] = 0;
+      q = (address - 'h100) / 16;
       if (write_response(address) != 2'b00) return;
       pending_stride = stride;
       pending_bar_base = bar_base;
@@ -382,6 +385,7 @@ package nqe_model_pkg;
     function void register_write(longint t, int address, bit [31:0] value, bit [3:0] strobe);
       bit [31:0] merged;
       int q;
+      address[1:0] = 0;
       write_open = 0;
       if (write_response(address) != 2'b00) return;
       previous_bar_base = bar_base;

@@ -287,6 +287,12 @@ module automatic nqe_tb;
     return core_low[1];
   endfunction
 
+  // the AXI4-Lite readies are cfg_clk registers: low after a cfg_clk edge that sampled the synchronized
+  // core reset, which is high in a cycle when core_rst_n was low two edges before
+  function bit axil_core_gated();
+    return cfg_clk ? core_low[2] : core_low[3];
+  endfunction
+
   function bit cfg_gated();
     return cfg_low[1];
   endfunction
@@ -306,11 +312,12 @@ module automatic nqe_tb;
           pcie_rq_tvalid !== 1'b0 || cqe_valid !== 1'b0)
         report_error($sformatf("core reset: cq_tready=%b desc_ready=%b cc_tvalid=%b rq_tvalid=%b cqe_valid=%b, expected all low",
                                pcie_cq_tready, desc_ready, pcie_cc_tvalid, pcie_rq_tvalid, cqe_valid));
-      if (cfg_armed && (axil_awready !== 1'b0 || axil_wready !== 1'b0 || axil_arready !== 1'b0)) begin
-        axil_ready_seen++;
-        if (axil_ready_seen == 1) report_error($sformatf("core reset: AXI4-Lite ready high (awready %b wready %b arready %b) with core_rst_n low at the last edges %b, cfg_clk %b",
-                               axil_awready, axil_wready, axil_arready, core_low, cfg_clk));
-      end
+    end
+    if (axil_core_gated() && cfg_armed && (axil_awready !== 1'b0 || axil_wready !== 1'b0 || axil_arready !== 1'b0)) begin
+      axil_ready_seen++;
+      if (axil_ready_seen == 1)
+        report_error($sformatf("core reset: AXI4-Lite ready high (awready %b wready %b arready %b) after a cfg_clk edge that saw the core reset (core_rst_n low at edges %b)",
+                               axil_awready, axil_wready, axil_arready, core_low));
     end
     if (cfg_gated()) begin
       if (axil_awready !== 1'b0 || axil_wready !== 1'b0 || axil_arready !== 1'b0 ||
@@ -399,7 +406,7 @@ module automatic nqe_tb;
         if (s_rvalid && !s_r_fire && (axil_rvalid !== 1'b1 || axil_rresp != s_rresp || axil_rdata != s_rdata))
           report_error("axil: read response changed or withdrawn before it was taken");
       end
-      if (core_gated() && cfg_armed && ((axil_awvalid && axil_awready === 1'b1) || (axil_wvalid && axil_wready === 1'b1) ||
+      if (axil_core_gated() && cfg_armed && ((axil_awvalid && axil_awready === 1'b1) || (axil_wvalid && axil_wready === 1'b1) ||
                                         (axil_arvalid && axil_arready === 1'b1)))
         report_error($sformatf("core reset: AXI4-Lite transfer accepted while the core is in reset (aw %b%b w %b%b ar %b%b)",
                                axil_awvalid, axil_awready, axil_wvalid, axil_wready, axil_arvalid, axil_arready));
@@ -460,6 +467,15 @@ module automatic nqe_tb;
 
     if (cycle > watchdog_cycles) begin
       report_error($sformatf("watchdog: run %s did not finish within %0d cycles", test, watchdog_cycles));
+      if (cq_current != null)
+        $display("watchdog: pcie_cq holds kind %0d at dword %0h length %0d, beat %0d of %0d, tready %b", cq_current.kind,
+                 cq_current.address, cq_current.length, cq_current.sent, cq_current.data.size(), pcie_cq_tready);
+      if (desc_current != null)
+        $display("watchdog: desc holds queue %0d beat %0d of %0d, desc_ready %b", desc_current.queue, desc_current.sent,
+                 desc_current.beats.size(), desc_ready);
+      foreach (open_requests[key])
+        $display("watchdog: read open at dword %0h length %0d from %04h since %0d", open_requests[key].address,
+                 open_requests[key].length, open_requests[key].requester_id, open_requests[key].accept_time);
       $display("BENCH FAIL");
       $finish;
     end
@@ -694,7 +710,7 @@ module automatic nqe_tb;
         full_model_last[q] = full_now;
         full_model_change[q] = cycle;
       end
-      if (cycle - full_model_change[q] > 40 && model.queue_enable[q] && s_desc_full[q] != full_now)
+      if (cycle - full_model_change[q] > 40 && s_desc_full[q] != full_now)
         report_error($sformatf("desc_full[%0d] is %0d, expected %0d (tail %0d, head %0d)", q, s_desc_full[q], full_now,
                                model.sq_tail[q], model.sq_head[q]));
     end
@@ -798,6 +814,7 @@ module automatic nqe_tb;
       if (s_w_fire) op.data_done = 1;
       if ((s_aw_fire || s_w_fire) && op.address_done && op.data_done) begin
         op.accept_time = cycle;
+        if (core_low[2] && axil_core_reset_hit_write < 0) axil_core_reset_hit_write = cycle;
         if (core_armed && !core_gated()) model.register_write_begin(cycle, op.address, op.data, op.strobe);
       end
       if (s_b_fire) begin
@@ -805,6 +822,7 @@ module automatic nqe_tb;
           report_error("axil: write response before address and data were taken");
         op.response = s_bresp;
         op.response_time = cycle;
+        if (trace) $display("%0d axil write response %0d", cycle, s_bresp);
         finish_write(op);
         axil_write_op = null;
       end
@@ -816,12 +834,14 @@ module automatic nqe_tb;
       if (s_ar_fire) begin
         op.address_done = 1;
         op.accept_time = cycle;
+        if (core_low[2] && axil_core_reset_hit_read < 0) axil_core_reset_hit_read = cycle;
       end
       if (s_r_fire) begin
         if (!op.address_done) report_error("axil: read response before the address was taken");
         op.response = s_rresp;
         op.read_data = s_rdata;
         op.response_time = cycle;
+        if (trace) $display("%0d axil read response %0d data %08h", cycle, s_rresp, s_rdata);
         finish_read(op);
         axil_read_op = null;
       end
@@ -898,6 +918,7 @@ module automatic nqe_tb;
       axil_op op;
       op = axil_queue.pop_front();
       op.start_time = cycle;
+      if (trace) $display("%0d axil %s %03h data %08h strobe %h", cycle, op.write ? "write" : "read", op.address, op.data, op.strobe);
       if (op.write) axil_write_op = op;
       else axil_read_op = op;
       axil_core_reset_hit_write = -1;
@@ -1037,7 +1058,16 @@ module automatic nqe_tb;
       end
       iop.allowed[q] = queues[q];
     end
-    wait_cycles(20);
+    wait_clearing();
+  endtask
+
+  // queues enabled together are cleared one after another, and a CQE written meanwhile may be lost
+  task automatic wait_clearing();
+    bit [31:0] value;
+    longint start = cycle;
+    do axil_read('h004, value);
+    while (value[0] && cycle - start < 1000);
+    if (value[0]) report_error("STATUS shows CQ clearing for more than 1000 cycles");
   endtask
 
   // first reset of every run, from whatever state the design starts in
@@ -1080,7 +1110,7 @@ module automatic nqe_tb;
   endtask
 
   // wait until every stream has drained
-  task automatic settle(int limit = 20000);
+  task automatic settle(int limit = 4000);
     longint start = cycle;
     int quiet = 0;
     while (quiet < 60 && cycle - start < limit) begin
@@ -1091,7 +1121,24 @@ module automatic nqe_tb;
         quiet++;
       @(tick);
     end
-    if (quiet < 60) report_error("settle: streams did not drain");
+    if (quiet < 60) begin
+      report_error("settle: streams did not drain");
+      for (int q = 0; q < 16; q++)
+        if (drive[q].busy()) begin
+          drive_model d = drive[q];
+          $display("settle: drive %0d has %0d to send, %0d fetched, %0d entries in fetch, fetch pointer %0d, tail seen %0d, CQ tail %0d, CQ head seen %0d",
+                   q, d.out.size(), d.fetched.size(), d.fetch_inflight, d.fetch_pointer, d.sq_tail_seen, d.cq_tail,
+                   d.cq_head_seen);
+          foreach (d.fetched[i])
+            $display("settle: drive %0d entry %0d cid %04h list %0d waiting for its list %0d", q, d.fetched[i].entry,
+                     d.fetched[i].cid, d.fetched[i].list, d.fetched[i].list_pending);
+        end
+      if (desc_current != null)
+        $display("settle: descriptor for queue %0d at beat %0d of %0d, desc_ready %b", desc_current.queue,
+                 desc_current.sent, desc_current.beats.size(), desc_ready);
+      model.check_quiet();
+      drain_model_errors();
+    end
   endtask
 
   function bit drive_busy();

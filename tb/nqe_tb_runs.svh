@@ -329,8 +329,9 @@
     int ur_addresses [8] = '{'h3000, 'h3456, 'h3800, 'h3FFF, 'h1FFF, 'h2FFC, 'h37F0, 'h3FF0};
     int unmapped [7] = '{'h018, 'h01C, 'h034, 'h0FC, 'h200, 'h7FC, 'hFFFC};
     watchdog_cycles = 20000;
-    start_run(1, 16'h001F);
+    start_run(1, 16'h003F);
     iop.allowed[4] = 0;
+    iop.allowed[5] = 0;
     cc_ready_percent = 80;
     iop.list_percent = 50;
     iop.automatic_mode = 1;
@@ -364,17 +365,18 @@
     send_packet(script_write(TYPE_MESSAGE_DATA, 'h0002, 2));
     send_packet(script_write(15, 'h3003, 3));
 
-    // malformed CQE writes and one to a disabled queue
-    send_packet(script_write(TYPE_MEM_WRITE, 'h3002, 4));
-    send_packet(script_write(TYPE_MEM_WRITE, 'h3004, 6));
-    send_packet(script_write(TYPE_MEM_WRITE, 'h37FC, 8));
+    // malformed CQE writes to idle queue 5, phase tags clear, and one to a disabled queue
     begin
-      cq_packet p = script_write(TYPE_MEM_WRITE, 'h3008, 4);
+      bit [31:0] zeros [$];
+      cq_packet p;
+      for (int i = 0; i < 8; i++) zeros.push_back(0);
+      send_packet(script_write(TYPE_MEM_WRITE, 'h3282, 4, zeros));
+      send_packet(script_write(TYPE_MEM_WRITE, 'h3284, 6, zeros));
+      send_packet(script_write(TYPE_MEM_WRITE, 'h37FC, 8));
+      p = script_write(TYPE_MEM_WRITE, 'h3288, 4, zeros);
       p.keep[0][1] = 0;
       send_packet(p);
-    end
-    begin
-      cq_packet p = script_write(TYPE_MEM_WRITE, 'h3014, 8);
+      p = script_write(TYPE_MEM_WRITE, 'h3294, 8, zeros);
       p.keep[1][0] = 0;
       send_packet(p);
     end
@@ -453,6 +455,10 @@
     axil_write('h00C, 32'hFFFF_FFFF, 4'b0010);
     axil_expect('h00C, model.register_value('h00C), "strobe");
     axil_write('h00C, 32'h0000_0008);
+    axil_expect('h002, ID_VALUE, "address bits [1:0] ignored");
+    axil_write('h00F, 32'h0000_0010);
+    axil_expect('h00C, 32'h0000_0010, "address bits [1:0] ignored");
+    axil_write('h00D, 32'h0000_0008);
     axil_write('h008, 32'hFFFF_000F);
     axil_expect('h008, 32'h0000_000F, "QUEUE_ENABLE");
 
@@ -722,6 +728,7 @@
     if (!value[0]) report_error($sformatf("core reset: STATUS %08h shows no CQ clearing during the sweep", value));
     while (first_access.status == AXIL_WAITING) @(tick);
     axil_expect('h014, 0, "core reset clears BAR_BASE_HI");
+    axil_expect('h10C + 16 * 15, 0, "CQ_STATE of a queue not enabled since the core reset");
     wait_packet_done(after);
     wait_descriptors_out();
     settle();
