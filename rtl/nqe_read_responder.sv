@@ -47,7 +47,6 @@ module nqe_read_responder #(
   logic [1:0] start;
   logic [1:0] last;
   logic [7:0] block;
-  logic [7:0] grant_block;
   logic [8:0] member;
   logic [3:0] in_range;
   logic [3:0] done;
@@ -67,7 +66,12 @@ module nqe_read_responder #(
   logic [DEPTH-1:0] first_choice;
   logic [DEPTH-1:0] eligible;
   logic [DEPTH-1:0] preferred;
-  logic [DEPTH-1:0] contender;
+  logic [DEPTH-1:0] pick_any;
+  logic [DEPTH-1:0] pick_bank;
+  logic [3:0] first_slot;
+  logic [3:0] bank_slot;
+  logic [7:0] row_block;
+  logic [1:0] pick_index [DEPTH];
   logic [DEPTH-1:0] continued;
   logic [DEPTH-1:0] granted_last;
   logic [5:0] request_bank;
@@ -79,11 +83,9 @@ module nqe_read_responder #(
   logic use_preferred;
 
   logic grant_any;
-  logic [INDEX_WIDTH-1:0] grant_index;
-  logic [5:0] grant_bank_next;
-  logic [7:0] grant_row_next;
 
   logic grant_stage_valid;
+  logic [DEPTH-1:0] grant_stage_onehot;
   logic [INDEX_WIDTH-1:0] grant_stage_entry;
   logic [1:0] grant_stage_slot;
   logic [5:0] grant_stage_bank;
@@ -213,18 +215,20 @@ module nqe_read_responder #(
   // out of age order around a builder write completes whole and can take the
   // output slot of the one it passed. In a cycle where the builder waits for
   // its turn, the oldest read of that bank comes next, then the oldest read.
+  // Both oldest picks are made in parallel and selected last.
   always_comb begin
+    for (int e = 0; e < DEPTH; e++) begin
+      pick_any[e] = eligible[e] & ~|(eligible & entry_older[e]);
+      pick_bank[e] = preferred[e] & ~|(preferred & entry_older[e]);
+    end
     continued = eligible & granted_last;
     use_preferred = ~|continued & |preferred;
     if (|continued) begin
-      contender = continued;
+      grant = continued;
     end else if (use_preferred) begin
-      contender = preferred;
+      grant = pick_bank;
     end else begin
-      contender = eligible;
-    end
-    for (int e = 0; e < DEPTH; e++) begin
-      grant[e] = contender[e] & ~|(contender & entry_older[e]);
+      grant = pick_any;
     end
   end
 
@@ -232,45 +236,48 @@ module nqe_read_responder #(
   // the bank that the builder left
   always_comb begin
     for (int e = 0; e < DEPTH; e++) begin
-      slot_pick[e] = '0;
+      first_slot = '0;
+      bank_slot = '0;
       for (int b = 3; b >= 0; b--) begin
         if (slot_free[e][b]) begin
-          slot_pick[e] = 4'(1 << b);
+          first_slot = 4'(1 << b);
+        end
+        if (slot_free[e][b] && ((entry_prp[e] && refused_bank[4 + b % 2]) || (!entry_prp[e] && refused_bank[b]))) begin
+          bank_slot = 4'(1 << b);
         end
       end
-      if (use_preferred) begin
-        for (int b = 3; b >= 0; b--) begin
-          if (slot_free[e][b] && ((entry_prp[e] && refused_bank[4 + b % 2]) || (!entry_prp[e] && refused_bank[b]))) begin
-            slot_pick[e] = 4'(1 << b);
-          end
-        end
-      end
+      slot_pick[e] = use_preferred ? bank_slot : first_slot;
       more_left[e] = |(slot_wanted[e] & ~slot_pick[e]);
+      pick_index[e] = {slot_pick[e][3] | slot_pick[e][2], slot_pick[e][3] | slot_pick[e][1]};
     end
   end
 
   always_comb begin
     grant_any = |eligible;
-    grant_index = '0;
     grant_slot = '0;
-    grant_bank_next = '0;
-    grant_row_next = '0;
-    grant_block = '0;
     for (int e = 0; e < DEPTH; e++) begin
-      if (grant[e]) begin
-        grant_index = grant_index | INDEX_WIDTH'(e);
-        for (int b = 0; b < 4; b++) begin
-          if (slot_pick[e][b]) begin
-            grant_slot = grant_slot | 2'(b);
-            grant_block = entry_block[e];
-            if (entry_prp[e]) begin
-              grant_bank_next = grant_bank_next | {b % 2 == 1, b % 2 == 0, 4'b0000};
-              grant_row_next = grant_row_next | {grant_block[6:0], b / 2 == 1};
-            end else begin
-              grant_bank_next = grant_bank_next | {2'b00, 4'(1 << b)};
-              grant_row_next = grant_row_next | grant_block;
-            end
-          end
+      grant_slot = grant_slot | ({2{grant[e]}} & pick_index[e]);
+    end
+  end
+
+  // entry, bank and row of the registered grant
+  // The grant register holds the entry one-hot and the slot, and the row is
+  // selected after it, which keeps the selection out of the grant cycle. The
+  // header of a granted entry cannot change in the cycle after its grant.
+  always_comb begin
+    grant_stage_entry = '0;
+    grant_stage_bank = '0;
+    grant_stage_row = '0;
+    for (int e = 0; e < DEPTH; e++) begin
+      row_block = entry_block[e];
+      if (grant_stage_onehot[e]) begin
+        grant_stage_entry = grant_stage_entry | INDEX_WIDTH'(e);
+        if (entry_prp[e]) begin
+          grant_stage_bank = grant_stage_bank | {grant_stage_slot[0], ~grant_stage_slot[0], 4'b0000};
+          grant_stage_row = grant_stage_row | {row_block[6:0], grant_stage_slot[1]};
+        end else begin
+          grant_stage_bank = grant_stage_bank | {2'b00, 4'b0001 << grant_stage_slot};
+          grant_stage_row = grant_stage_row | row_block;
         end
       end
     end
@@ -293,10 +300,8 @@ module nqe_read_responder #(
       grant_stage_valid <= grant_any;
       write_valid <= build_wr_accept;
     end
-    grant_stage_entry <= grant_index;
+    grant_stage_onehot <= grant;
     grant_stage_slot <= grant_slot;
-    grant_stage_bank <= grant_bank_next;
-    grant_stage_row <= grant_row_next;
     write_bank <= request_bank;
     write_addr <= build_wr_addr;
   end
