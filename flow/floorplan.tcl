@@ -81,7 +81,6 @@ set slot [expr {($core_width - $band_width) / 5.0}]
 set band_y [expr {$core_ly + round(52.0 / $row_height) * $row_height}]
 set band_top [expr {$band_y + [micron [[[lindex $band 0 3] getMaster] getHeight]]}]
 set x [expr {$core_lx + $slot}]
-set slots [list [list $core_lx [expr {$core_lx + $slot}]]]
 foreach {west east} $band {
   lassign $west - - kind west_inst
   lassign $east - - - east_inst
@@ -97,9 +96,7 @@ foreach {west east} $band {
   set east_x [expr {$x + $west_width + $channel}]
   place_macro -macro_name [$east_inst getName] -orientation [lindex $orient 1] \
     -location [list $east_x $band_y]
-  set x [expr {$east_x + $east_width}]
-  lappend slots [list $x [expr {$x + $slot}]]
-  set x [expr {$x + $slot}]
+  set x [expr {$east_x + $east_width + $slot}]
 }
 
 # confirm pin sides: pins toward the channel, read data north except on CQ
@@ -136,18 +133,11 @@ foreach {west east} $band {
   }
 }
 
-# slots at the band ends and between the backs of two pairs hold no cells
-# when narrow, because their rows would be short and serve only as wiring
-foreach span $slots {
-  lassign $span left right
-  if {$right - $left < 10.0} {
-    create_blockage -region [list $left [expr {$band_y - $halo}] $right [expr {$band_top + $halo}]]
-  }
-}
-
 # taps, with rows cut around the macros
+# Row pieces under 10 um, in the slots at the band ends and between the backs
+# of two pairs, are dropped: they would hold stranded cells and only carry wires.
 tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
-  -halo_width_x $halo -halo_width_y $halo
+  -halo_width_x $halo -halo_width_y $halo -row_min_width 10.0
 
 # pins by interface and edge
 proc port_names {patterns} {
@@ -183,7 +173,7 @@ foreach name [port_names *] {
 if {[llength $loose] > 0} {
   error "ports without an edge: $loose"
 }
-place_pins -hor_layers M4 -ver_layers M5
+place_pins -hor_layers M4 -ver_layers M5 -min_distance 4 -min_distance_in_tracks
 
 source [file join $flow_dir power.tcl]
 

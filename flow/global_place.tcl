@@ -2,6 +2,7 @@ source [file join [file dirname [info script]] views.tcl]
 source [file join $flow_dir scan.tcl]
 
 open_stage 2_floorplan
+free_test_ports
 set_layers
 check_macros
 check_supplies
@@ -16,9 +17,11 @@ stitch_scan_chains 16 [file join $build_dir scan_chains.txt]
 buffer_ports
 check_constraints
 
-place_pins -hor_layers M4 -ver_layers M5
+# four tracks between pins, so that the 770 north pins spread over half the edge
+place_pins -hor_layers M4 -ver_layers M5 -min_distance 4 -min_distance_in_tracks
 report_step "timing-driven placement"
 global_placement -timing_driven -density $density
+write_db [file join $build_dir 3_gpl_unlegalized.odb]
 report_step "legalization"
 legalize
 

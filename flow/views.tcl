@@ -64,24 +64,38 @@ proc set_layers {} {
   source $::route_layers_tcl
 }
 
-# func mode (the SDC's case analysis), worst paths first
+# The SDC holds scan_en and test_mode low. Repair runs with them free, or it
+# leaves the 25,000-pin scan enable net unbuffered and the shift paths unrepaired.
+proc free_test_ports {} {
+  unset_case_analysis [get_ports {scan_en test_mode}]
+}
+
+proc hold_test_ports {} {
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
+}
+
+# func mode, worst paths first
 proc report_timing {stage} {
+  hold_test_ports
   set report [file join $::build_dir $stage.timing.rpt]
   puts "\n== $stage, func mode, slow corner"
   report_tns -digits 1
   report_wns -digits 1
-  report_checks -path_delay max -corner slow -group_path_count 30 -format summary -digits 1 > $report
-  report_checks -path_delay max -corner slow -group_path_count 10 -fields {fanout cap slew} -digits 1 >> $report
-  report_checks -path_delay min -corner fast -group_path_count 10 -format summary -digits 1 >> $report
+  report_checks -path_delay max -scenes slow -group_path_count 30 -sort_by_slack -format summary -digits 1 > $report
+  report_checks -path_delay max -scenes slow -group_path_count 10 -sort_by_slack -fields {fanout capacitance slew} -digits 1 >> $report
+  report_checks -path_delay min -scenes fast -group_path_count 10 -sort_by_slack -format summary -digits 1 >> $report
   report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
-  report_checks -path_delay max -corner slow -group_path_count 10 -format summary -digits 1
+  report_checks -path_delay max -scenes slow -group_path_count 10 -sort_by_slack -format summary -digits 1
+  free_test_ports
 }
 
 # stop on what the constraints leave untimed or the floorplan leaves loose
 proc check_constraints {} {
+  hold_test_ports
   sta::redirect_string_begin
   check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks
   set text [string trim [sta::redirect_string_end]]
+  free_test_ports
   if {$text ne ""} {
     puts $text
     error "check_setup found unconstrained or unclocked logic"

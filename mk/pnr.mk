@@ -22,7 +22,7 @@ stamp = sha256sum $(2) > $(1).new && \
 stack_files = $(shell find build/stack -type f 2>/dev/null | sort)
 common_inputs = $(NQE_SETUP) flow/views.tcl $(NQE_SDC) $(stack_files)
 
-.PHONY: floorplan gpl place cts check-floorplan place-picture FORCE
+.PHONY: floorplan gpl place cts check-floorplan check-floorplan-case place-picture FORCE
 FORCE:
 
 floorplan: $(NQE_BUILD)/2_floorplan.odb
@@ -55,8 +55,12 @@ $(NQE_BUILD)/3_place.odb: $(NQE_BUILD)/3_place.stamp $(NQE_BUILD)/3_gpl.odb
 $(NQE_BUILD)/4_cts.odb: $(NQE_BUILD)/4_cts.stamp $(NQE_BUILD)/3_place.odb
 	$(call pnr_run,flow/clock.tcl,4_cts)
 
-check-floorplan: $(NQE_BUILD)/3_place.odb
-	openroad -no_init -exit scripts/check_floorplan.tcl
+check-floorplan: $(NQE_BUILD)/3_gpl.odb
+	CHECK_DB=$< openroad -no_init -exit scripts/check_floorplan.tcl
+
+# the check must reject a pin on the wrong edge
+check-floorplan-case:
+	! CHECKS=pins CHECK_DEF=tests/cases/pin_wrong_edge.def openroad -no_init -exit scripts/check_floorplan.tcl
 
 place-picture: $(NQE_BUILD)/3_place.odb
 	QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/place_picture.tcl

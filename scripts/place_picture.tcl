@@ -4,8 +4,9 @@ read_db [file join $build_dir $stage.odb]
 
 # cells, macros and pins without the grid, which would hide them
 set hidden {
-  "Nets/Power" "Nets/Ground" "Shape Types/Routing" "Instances/Physical/Tap cell"
-  "Instances/Physical/Fill cell" "Misc/Instances/Names"
+  "Nets/Power" "Nets/Ground" "Shape Types/Routing/Segments" "Shape Types/Routing/Vias"
+  "Instances/Physical/Welltap" "Instances/Physical/Endcap" "Instances/Physical/Fill cell"
+  "Misc/Instances/Names"
 }
 set options {}
 foreach control $hidden {
