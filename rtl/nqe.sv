@@ -65,7 +65,6 @@ module nqe #(
   localparam int DEPTH = TRACKER_DEPTH;
   localparam int SLOTS = TRACKER_DEPTH * 4;
 
-  // the chains are stitched after synthesis
   assign scan_out = '0;
 
   // resets

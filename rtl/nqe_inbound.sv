@@ -311,9 +311,8 @@ module nqe_inbound (
   end
 
   // CQE writes
-  // The rules that the header alone decides drop a write whole. A CQE left
-  // incomplete by tkeep is only seen on its own beat, so that beat and the rest
-  // of the write are dropped, and beats already passed on stay written.
+  // a CQE left incomplete by tkeep is only seen on its own beat, so that beat
+  // and the rest of the write are dropped and earlier beats stay written
   assign cqe_first = in_first & is_write & cq_region;
   assign cqe_beat = in_valid & (cqe_first | (continuing & (packet_kind == KIND_CQE)));
   assign cqe_row = in_first ? in_addr[10:3] : write_row;

@@ -113,19 +113,19 @@ module nqe_read_responder #(
   );
 
   // bank arbitration against the builder
-  // The accept comes from registers alone: the builder waits once after a
-  // read found no bank at all because of its write, never two cycles in a row.
+  // the accept comes from registers alone, and the builder waits once after a
+  // read found no bank at all because of its write, never two cycles in a row
   assign request_bank = build_wr_prp ? {build_wr_bank[0], ~build_wr_bank[0], 4'b0000} : {2'b00, 4'b0001 << build_wr_bank};
   assign build_wr_accept = build_wr_valid & (refused_last | ~|(request_bank & read_first));
   assign write_block = request_bank & {6{build_wr_accept}};
   assign refused_bank = request_bank & {6{build_wr_valid & ~build_wr_accept}};
 
   // beats of each entry that may be read now
-  // The beats of a chunk may be read in any order, so that a chunk that is not
-  // yet begun can start in any bank that it needs. An SQ entry of the chunk
-  // that is not begun is not read while it is busy. One that is begun is
-  // finished unless a write to it is accepted first, because the words read
-  // so far are the whole old entry until then.
+  // the beats of a chunk are read in any order, so that a chunk not yet begun
+  // can start in any bank it needs, since aligned reads all begin in bank 0
+  // an SQ entry not yet begun is not read while it is busy, and one that is
+  // begun is finished unless a write to it is accepted first, because the
+  // words read so far are the whole old entry until then
   always_comb begin
     for (int e = 0; e < DEPTH; e++) begin
       start = entry_start_slot[e];
@@ -173,9 +173,8 @@ module nqe_read_responder #(
     end
   end
 
-  // A read loses a bank only when the write takes the bank of the first beat
-  // that the grant would have read without it and the grant finds no beat at
-  // all.
+  // a read loses a bank only when the write takes the bank that the grant
+  // would have read without it and the grant finds no beat at all
   always_comb begin
     read_want = '0;
     for (int e = 0; e < DEPTH; e++) begin
@@ -211,11 +210,9 @@ module nqe_read_responder #(
   end
 
   // one beat among all entries
-  // A chunk granted in the last cycle goes on first, so that a chunk started
-  // out of age order around a builder write completes whole and can take the
-  // output slot of the one it passed. In a cycle where the builder waits for
-  // its turn, the oldest read of that bank comes next, then the oldest read.
-  // Both oldest picks are made in parallel and selected last.
+  // a chunk granted in the last cycle goes on first, so that a chunk started
+  // out of age order around a builder write completes whole and takes the
+  // output turn of the one it passed
   always_comb begin
     for (int e = 0; e < DEPTH; e++) begin
       pick_any[e] = eligible[e] & ~|(eligible & entry_older[e]);
@@ -232,8 +229,8 @@ module nqe_read_responder #(
     end
   end
 
-  // beat of each entry: the first free one in address order, or the one in
-  // the bank that the builder left
+  // first free beat of each entry in address order, or its beat in the bank
+  // that the builder left
   always_comb begin
     for (int e = 0; e < DEPTH; e++) begin
       first_slot = '0;
@@ -261,9 +258,9 @@ module nqe_read_responder #(
   end
 
   // entry, bank and row of the registered grant
-  // The grant register holds the entry one-hot and the slot, and the row is
-  // selected after it, which keeps the selection out of the grant cycle. The
-  // header of a granted entry cannot change in the cycle after its grant.
+  // the row is selected after the grant register to keep it out of the grant
+  // cycle, which is safe because a granted entry's header cannot change in the
+  // cycle after its grant
   always_comb begin
     grant_stage_entry = '0;
     grant_stage_bank = '0;
@@ -354,7 +351,7 @@ module nqe_read_responder #(
     end
   endgenerate
 
-  // tags of reads in flight; a killed entry loses its beats at every stage
+  // tags of reads in flight, cleared at every stage when their entry is killed
   always_ff @(posedge control_clk) begin
     if (reset) begin
       bank_stage_valid <= 1'b0;

@@ -123,8 +123,8 @@ module nqe_tracker #(
   assign alloc_start = alloc_ur ? 2'd0 : alloc_word[1:0];
   assign alloc_last = alloc_ur ? 2'd0 : alloc_last_slot;
 
-  // age order, kept as the upper triangle: bit i * DEPTH + j (i < j) is set
-  // while entry i is older than entry j
+  // age order, kept as the upper triangle
+  // bit i * DEPTH + j with i < j is set while entry i is older than entry j
   always_ff @(posedge control_clk) begin
     for (int i = 0; i < DEPTH; i++) begin
       for (int j = i + 1; j < DEPTH; j++) begin
@@ -153,8 +153,8 @@ module nqe_tracker #(
   end
 
   // drop and hold
-  // A chunk whose earlier chunk went on hold is dropped one cycle later, so a
-  // grant made in between is killed in the read pipeline like any other.
+  // a chunk whose earlier chunk went on hold is dropped one cycle later, and a
+  // grant made in between is killed in the read pipeline like any other
   always_comb begin
     for (int e = 0; e < DEPTH; e++) begin
       for (int b = 0; b < 4; b++) begin
@@ -261,10 +261,9 @@ module nqe_tracker #(
     end
   end
 
-  // grant age of every beat slot: bit k is set once the beat was granted at
-  // least k edges ago
-  // An unsupported request grants its slot 0 to itself one cycle after it is
-  // written, so that it leaves at the same edge as an uncontended one-beat read.
+  // grant age of every beat slot, bit k set once granted k edges ago
+  // an unsupported request grants its slot 0 to itself one cycle after it is
+  // written, so that it leaves at the same edge as an uncontended one-beat read
   always_ff @(posedge control_clk) begin
     for (int e = 0; e < DEPTH; e++) begin
       for (int b = 0; b < 4; b++) begin
@@ -279,7 +278,7 @@ module nqe_tracker #(
     end
   end
 
-  // later chunks of one request: each entry keeps its live, unsent predecessors
+  // earlier chunks of the same request not yet chosen
   always_ff @(posedge control_clk) begin
     for (int e = 0; e < DEPTH; e++) begin
       if (alloc[e]) begin
