@@ -117,8 +117,10 @@ module nqe #(
   logic [15:0] alloc_requester_id;
   logic [9:0] alloc_tag;
   logic free_any;
+  logic free_any_next;
   logic split_abort;
   logic rest_valid;
+  logic rest_valid_next;
   logic rest_prp;
   logic [7:0] rest_block;
   logic [10:0] rest_remaining;
@@ -237,8 +239,10 @@ module nqe #(
     .alloc_requester_id  (alloc_requester_id),
     .alloc_tag           (alloc_tag),
     .free_any            (free_any),
+    .free_any_next       (free_any_next),
     .split_abort         (split_abort),
     .rest_valid          (rest_valid),
+    .rest_valid_next     (rest_valid_next),
     .rest_prp            (rest_prp),
     .rest_block          (rest_block),
     .rest_remaining      (rest_remaining),
@@ -268,8 +272,10 @@ module nqe #(
     .alloc_requester_id  (alloc_requester_id),
     .alloc_tag           (alloc_tag),
     .free_any            (free_any),
+    .free_any_next       (free_any_next),
     .split_abort         (split_abort),
     .rest_valid          (rest_valid),
+    .rest_valid_next     (rest_valid_next),
     .rest_prp            (rest_prp),
     .rest_block          (rest_block),
     .rest_remaining      (rest_remaining),

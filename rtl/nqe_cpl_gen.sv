@@ -240,8 +240,21 @@ module nqe_cpl_gen #(
   assign pcie_cc_tlast = out_last;
   assign pcie_cc_tuser = {out_header, out_first};
 
+  // invariants, judged once a reset has been seen so that a random start does
+  // not trip them
+  // the start value serves simulation alone, and synthesis drops the flop
+  /* verilator lint_off PROCASSINIT */
+  logic checking = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
   always_ff @(posedge control_clk) begin
-    if (!reset) begin
+    if (reset) begin
+      checking <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge control_clk) begin
+    if (checking && !reset) begin
       assert (!(advance && stage_valid && !stage_header[0] && (stage_slot & ~landed) != '0));
       assert (!(out_valid && !out_last && !stage_valid));
       assert (!(out_valid && !out_last && stage_first));

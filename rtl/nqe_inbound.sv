@@ -35,9 +35,11 @@ module nqe_inbound (
   output logic [15:0]  alloc_requester_id,
   output logic [9:0]   alloc_tag,
   input  logic         free_any,
+  input  logic         free_any_next,
   input  logic         split_abort,
 
   input  logic         rest_valid,
+  input  logic         rest_valid_next,
   input  logic         rest_prp,
   input  logic [7:0]   rest_block,
   input  logic [10:0]  rest_remaining,
@@ -70,7 +72,16 @@ module nqe_inbound (
   logic [255:0] in_data;
 
   logic packet_open;
+  logic packet_open_next;
   logic [1:0] packet_kind;
+  logic [1:0] packet_kind_next;
+  logic ready;
+  logic ready_next;
+  logic in_valid_next;
+  logic needs_next;
+  logic new_needs;
+  logic new_other;
+  logic [3:0] new_type;
   logic [15:0] packet_requester_id;
   logic [9:0] packet_tag;
 
@@ -82,6 +93,7 @@ module nqe_inbound (
   logic [7:0] write_end_row;
 
   logic split_active;
+  logic split_active_next;
   logic split_link;
   logic split_prp;
   logic [13:0] split_addr;
@@ -148,7 +160,7 @@ module nqe_inbound (
   );
 
   // completer request register at the pins
-  assign pcie_cq_tready = ~reset & ~cq_hold & (~in_valid | consume);
+  assign pcie_cq_tready = ready & ~reset & ~cq_hold;
   assign accept = pcie_cq_tvalid & pcie_cq_tready;
 
   nqe_clock_gate u_gate_request (
@@ -245,17 +257,19 @@ module nqe_inbound (
   // split state
   assign rest_addr = rest_prp ? {2'b10, rest_block[6:0] + 7'd1, 5'd0} : {1'b0, rest_block + 8'd1, 5'd0};
 
+  always_comb begin
+    if (split_active) begin
+      split_active_next = ~(split_stop | (split_alloc & chunk_last));
+    end else begin
+      split_active_next = rest_take | (input_alloc & input_read & ~chunk_last);
+    end
+  end
+
   always_ff @(posedge control_clk) begin
     if (reset) begin
       split_active <= 1'b0;
-    end else if (split_active) begin
-      if (split_stop | (split_alloc & chunk_last)) begin
-        split_active <= 1'b0;
-      end
-    end else if (rest_take) begin
-      split_active <= 1'b1;
-    end else if (input_alloc & input_read & ~chunk_last) begin
-      split_active <= 1'b1;
+    end else begin
+      split_active <= split_active_next;
     end
   end
 
@@ -284,29 +298,57 @@ module nqe_inbound (
   end
 
   // packet state
-  always_ff @(posedge control_clk) begin
-    if (reset) begin
-      packet_open <= 1'b0;
-    end else if (in_valid & consume) begin
+  always_comb begin
+    packet_open_next = packet_open;
+    packet_kind_next = packet_kind;
+    if (in_valid & consume) begin
       if (in_first) begin
-        packet_open <= ~in_last;
+        packet_open_next = ~in_last;
       end else if (in_last) begin
-        packet_open <= 1'b0;
+        packet_open_next = 1'b0;
+      end
+    end
+    if (in_valid & consume & in_first) begin
+      if (is_write & cq_region) begin
+        packet_kind_next = KIND_CQE;
+      end else if (is_other) begin
+        packet_kind_next = KIND_OTHER;
+      end else begin
+        packet_kind_next = KIND_DISCARD;
       end
     end
   end
 
   always_ff @(posedge control_clk) begin
+    if (reset) begin
+      packet_open <= 1'b0;
+    end else begin
+      packet_open <= packet_open_next;
+    end
+    packet_kind <= packet_kind_next;
     if (in_valid & consume & in_first) begin
       packet_requester_id <= in_requester_id;
       packet_tag <= in_tag;
-      if (is_write & cq_region) begin
-        packet_kind <= KIND_CQE;
-      end else if (is_other) begin
-        packet_kind <= KIND_OTHER;
-      end else begin
-        packet_kind <= KIND_DISCARD;
-      end
+    end
+  end
+
+  // ready for the next cycle
+  // pcie_cq_tready comes from this flop, so it is worked out one cycle ahead
+  // from the beat that the register will hold and the next tracker state
+  always_comb begin
+    new_type = pcie_cq_tuser[4:1];
+    new_other = (new_type != 4'd0) & (new_type != 4'd1) & (new_type[3:2] != 2'b11);
+    new_needs = (pcie_cq_tuser[0] & (new_type == 4'd0)) | (pcie_cq_tlast & (pcie_cq_tuser[0] ? new_other : (packet_open_next & (packet_kind_next == KIND_OTHER))));
+    in_valid_next = accept | (in_valid & ~consume);
+    needs_next = accept ? new_needs : needs_entry;
+    ready_next = ~in_valid_next | ~needs_next | (~split_active_next & ~rest_valid_next & free_any_next);
+  end
+
+  always_ff @(posedge control_clk) begin
+    if (reset) begin
+      ready <= 1'b1;
+    end else begin
+      ready <= ready_next;
     end
   end
 
@@ -376,9 +418,23 @@ module nqe_inbound (
     end
   end
 
+  // invariants, judged once a reset has been seen so that a random start does
+  // not trip them
+  // the start value serves simulation alone, and synthesis drops the flop
+  /* verilator lint_off PROCASSINIT */
+  logic checking = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
   always_ff @(posedge control_clk) begin
-    if (!reset) begin
+    if (reset) begin
+      checking <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge control_clk) begin
+    if (checking && !reset) begin
       assert (!(alloc_valid && !free_any));
+      assert (ready == (~in_valid | consume));
       assert (!(split_active && alloc_valid && alloc_ur));
     end
   end

@@ -375,8 +375,21 @@ module nqe_read_responder #(
     macro_stage_slot <= bank_stage_slot;
   end
 
+  // invariants, judged once a reset has been seen so that a random start does
+  // not trip them
+  // the start value serves simulation alone, and synthesis drops the flop
+  /* verilator lint_off PROCASSINIT */
+  logic checking = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
   always_ff @(posedge control_clk) begin
-    if (!reset) begin
+    if (reset) begin
+      checking <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge control_clk) begin
+    if (checking && !reset) begin
       assert ((grant & (grant - 1'b1)) == '0);
       assert ((grant & ~entry_active) == '0);
       assert (!(grant_stage_valid && write_valid && (grant_stage_bank & write_bank) != '0));

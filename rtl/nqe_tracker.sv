@@ -19,9 +19,11 @@ module nqe_tracker #(
   input  logic [15:0]                           alloc_requester_id,
   input  logic [9:0]                            alloc_tag,
   output logic                                  free_any,
+  output logic                                  free_any_next,
   output logic                                  split_abort,
 
   output logic                                  rest_valid,
+  output logic                                  rest_valid_next,
   output logic                                  rest_prp,
   output logic [7:0]                            rest_block,
   output logic [10:0]                           rest_remaining,
@@ -216,13 +218,16 @@ module nqe_tracker #(
   end
 
   // the decoder's ready path starts from these two flags, kept one cycle ahead
+  assign free_any_next = ~&valid_next;
+  assign rest_valid_next = |(valid_next & rest_next);
+
   always_ff @(posedge control_clk) begin
     if (reset) begin
       free_any <= 1'b1;
       rest_valid <= 1'b0;
     end else begin
-      free_any <= ~&valid_next;
-      rest_valid <= |(valid_next & rest_next);
+      free_any <= free_any_next;
+      rest_valid <= rest_valid_next;
     end
   end
 
@@ -395,8 +400,21 @@ module nqe_tracker #(
     end
   end
 
+  // invariants, judged once a reset has been seen so that a random start does
+  // not trip them
+  // the start value serves simulation alone, and synthesis drops the flop
+  /* verilator lint_off PROCASSINIT */
+  logic checking = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
   always_ff @(posedge control_clk) begin
-    if (!reset) begin
+    if (reset) begin
+      checking <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge control_clk) begin
+    if (checking && !reset) begin
       assert (!(|(alloc & valid)));
       assert ((grant & (grant - 1'b1)) == '0);
       assert ((grant & ~entry_active) == '0);
