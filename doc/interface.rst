@@ -34,7 +34,7 @@ Clocks and resets
      - in, out
      - scan chains
 
-Each reset port is sampled by two flip-flops of its own clock, so both its assertion and its release take effect two edges later. The minimum low time is 4 cycles of core_clk for core_rst_n and 4 cycles of cfg_clk for cfg_rst_n. The two resets can be asserted in any order and overlap in any way.
+Each reset port is sampled by two flip-flops of its own clock. A cfg reset takes effect at the second cfg_clk edge after cfg_rst_n is asserted. A core reset takes effect at the first cfg_clk edge at which the synchronized core reset is high, which is the third or fourth core_clk edge after core_rst_n is asserted, so that the register port sees it no later than the core logic does. Each reset ends at the second edge of its own clock after its port is released. The minimum low time is 4 cycles of core_clk for core_rst_n and 4 cycles of cfg_clk for cfg_rst_n. A core_rst_n pulse of that length keeps the core logic in reset for at least one whole core_clk cycle at either phase of cfg_clk. The two resets can be asserted in any order and overlap in any way.
 
 .. list-table::
    :header-rows: 1
@@ -42,13 +42,13 @@ Each reset port is sampled by two flip-flops of its own clock, so both its asser
    * - Reset
      - Effect
    * - core_rst_n alone
-     - Clears every core_clk register, including the configuration, the tracker, the builder and the CQ monitor. The read buffer and memory contents are not cleared, except that all 512 CQ entries are cleared by a sweep of 256 cycles that starts when the reset ends. pcie_cq_tready stays low until the sweep has finished. desc_ready is low during the reset. An AXI4-Lite transfer that is in progress when the core reset takes effect, or that the port takes at the first cfg_clk edge that sees it, completes with SLVERR (reads return 0) and reaches no register.
+     - Clears every core_clk register, including the configuration, the tracker, the builder and the CQ monitor. The read buffer and memory contents are not cleared, except that all 512 CQ entries are cleared by a sweep of 256 cycles that starts when the reset ends. pcie_cq_tready stays low until the sweep has finished. desc_ready is low during the reset. An AXI4-Lite transfer that has not been answered by the edge at which the core reset takes effect, including one taken at that edge, completes with SLVERR (reads return 0) and reaches no register.
    * - cfg_rst_n alone
      - Clears the AXI4-Lite interface registers. A transfer in progress is abandoned without a response. A write whose address and data had both been accepted either takes full effect or none. The configuration registers and all traffic on the other interfaces are not affected.
    * - both
      - Both effects. The sweep starts when core_rst_n ends.
 
-No interface acts on a transfer while the logic behind it is in reset: every ready output of an interface is low from the second edge after its reset is asserted until its logic is ready again. Valid outputs fall at the same time. The AXI4-Lite readies are cfg_clk registers and follow a core reset one cfg_clk edge later, as given under AXI4-Lite. The PCIe controller must discard any completion that was cut short by core_rst_n (one that had no beat with tlast). The IOP must restart its descriptor stream at a descriptor boundary after core_rst_n, and must not rely on a descriptor that was cut short having been written.
+No interface acts on a transfer while the logic behind it is in reset: every ready output of an interface is low from the edge at which a reset of that logic takes effect until the logic is ready again, and the AXI4-Lite readies are low for either reset. Valid outputs fall at the same edge, except that a core reset keeps an AXI4-Lite response that is already presented. The PCIe controller must discard any completion that was cut short by core_rst_n (one that had no beat with tlast). The IOP must restart its descriptor stream at a descriptor boundary after core_rst_n, and must not rely on a descriptor that was cut short having been written.
 
 Completer request (pcie_cq\_)
 -----------------------------
@@ -371,7 +371,7 @@ For each forwarded CQE the monitor also:
 AXI4-Lite (axil\_)
 ------------------
 
-The register port is AXI4-Lite on cfg_clk, with a 16-bit byte address and 32-bit data. Its address, data, strobe and response registers are clocked by cfg_clk. The registers that it reaches are in the core_clk domain. One access is handled at a time. A write is taken when both its address and its data have arrived, and when a read and a write are both waiting, the write is served first. The response is OKAY for a mapped register, SLVERR (2) for a write to a read-only register, and DECERR (3) for an address that maps no register, in which case reads return 0 and writes have no effect. Address bits [1:0] are ignored. The ready outputs are low from the second cfg_clk edge after cfg_rst_n is asserted, and from the first cfg_clk edge that samples the core reset in effect (the third or fourth core_clk edge after core_rst_n is asserted), until the first cfg_clk edge after that reset ends. A response already presented (bvalid or rvalid high) when the core reset takes effect is kept.
+The register port is AXI4-Lite on cfg_clk, with a 16-bit byte address and 32-bit data. Its address, data, strobe and response registers are clocked by cfg_clk. The registers that it reaches are in the core_clk domain. One access is handled at a time. A write is taken when both its address and its data have arrived, and when a read and a write are both waiting, the write is served first. The response is OKAY for a mapped register, SLVERR (2) for a write to a read-only register, and DECERR (3) for an address that maps no register, in which case reads return 0 and writes have no effect. Address bits [1:0] are ignored. The ready outputs are low from the second cfg_clk edge after cfg_rst_n is asserted, and from the edge at which a core reset takes effect (see Clocks and resets), until the first cfg_clk edge after that reset ends. A response already presented (bvalid or rvalid high) when the core reset takes effect is kept.
 
 .. list-table:: Registers
    :header-rows: 1

@@ -67,7 +67,8 @@ module nqe #(
 
   assign scan_out = '0;
 
-  // resets
+  // resets; the core reset leaves the register port, which sees it first
+  logic core_reset_sync;
   logic core_reset;
   logic cfg_reset;
 
@@ -75,7 +76,7 @@ module nqe #(
     .clk        (core_clk),
     .reset_n_in (core_rst_n),
     .test_mode  (test_mode),
-    .reset      (core_reset)
+    .reset      (core_reset_sync)
   );
 
   nqe_reset_sync u_cfg_reset_sync (
@@ -553,7 +554,9 @@ module nqe #(
   // registers
   nqe_regs u_regs (
     .clk              (core_clk),
-    .reset            (core_reset),
+    .core_reset_sync  (core_reset_sync),
+    .test_mode        (test_mode),
+    .core_reset       (core_reset),
     .scan_en          (scan_en),
     .cfg_clk          (cfg_clk),
     .cfg_reset        (cfg_reset),

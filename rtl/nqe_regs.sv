@@ -1,6 +1,8 @@
 module nqe_regs (
   input  logic              clk,
-  input  logic              reset,
+  input  logic              core_reset_sync,
+  input  logic              test_mode,
+  output logic              core_reset,
   input  logic              scan_en,
   input  logic              cfg_clk,
   input  logic              cfg_reset,
@@ -56,45 +58,51 @@ module nqe_regs (
   logic        acknowledge;
   logic [1:0]  response;
   logic [31:0] response_rdata;
+  logic        core_reset_seen;
 
   nqe_regs_axil u_axil (
-    .cfg_clk        (cfg_clk),
-    .cfg_reset      (cfg_reset),
-    .core_reset     (reset),
-    .scan_en        (scan_en),
-    .axil_awvalid   (axil_awvalid),
-    .axil_awready   (axil_awready),
-    .axil_awaddr    (axil_awaddr),
-    .axil_wvalid    (axil_wvalid),
-    .axil_wready    (axil_wready),
-    .axil_wdata     (axil_wdata),
-    .axil_wstrb     (axil_wstrb),
-    .axil_bvalid    (axil_bvalid),
-    .axil_bready    (axil_bready),
-    .axil_bresp     (axil_bresp),
-    .axil_arvalid   (axil_arvalid),
-    .axil_arready   (axil_arready),
-    .axil_araddr    (axil_araddr),
-    .axil_rvalid    (axil_rvalid),
-    .axil_rready    (axil_rready),
-    .axil_rdata     (axil_rdata),
-    .axil_rresp     (axil_rresp),
-    .request        (request),
-    .request_write  (request_write),
-    .request_addr   (request_addr),
-    .request_wdata  (request_wdata),
-    .request_wstrb  (request_wstrb),
-    .acknowledge    (acknowledge),
-    .response       (response),
-    .response_rdata (response_rdata)
+    .cfg_clk         (cfg_clk),
+    .cfg_reset       (cfg_reset),
+    .core_reset_sync (core_reset_sync),
+    .core_reset_seen (core_reset_seen),
+    .scan_en         (scan_en),
+    .axil_awvalid    (axil_awvalid),
+    .axil_awready    (axil_awready),
+    .axil_awaddr     (axil_awaddr),
+    .axil_wvalid     (axil_wvalid),
+    .axil_wready     (axil_wready),
+    .axil_wdata      (axil_wdata),
+    .axil_wstrb      (axil_wstrb),
+    .axil_bvalid     (axil_bvalid),
+    .axil_bready     (axil_bready),
+    .axil_bresp      (axil_bresp),
+    .axil_arvalid    (axil_arvalid),
+    .axil_arready    (axil_arready),
+    .axil_araddr     (axil_araddr),
+    .axil_rvalid     (axil_rvalid),
+    .axil_rready     (axil_rready),
+    .axil_rdata      (axil_rdata),
+    .axil_rresp      (axil_rresp),
+    .request         (request),
+    .request_write   (request_write),
+    .request_addr    (request_addr),
+    .request_wdata   (request_wdata),
+    .request_wstrb   (request_wstrb),
+    .acknowledge     (acknowledge),
+    .response        (response),
+    .response_rdata  (response_rdata)
   );
 
-  // access in the first core cycle that sees the request
+  // core reset: it starts at the cfg_clk edge at which the port sees the synchronized reset, so the
+  // port takes no transfer while the core logic is in reset, and it ends with the synchronizer
+  assign core_reset = test_mode ? core_reset_sync : core_reset_sync & core_reset_seen;
+
+  // access in the first core cycle that sees the request, never while the port sees a core reset
   logic accessed;
   logic access;
   logic write;
 
-  assign access = request & ~accessed;
+  assign access = request & ~accessed & ~core_reset_seen;
   assign write = access & request_write;
 
   // address decode
@@ -210,14 +218,14 @@ module nqe_regs (
 
   nqe_clock_gate u_gate_config (
     .clk         (clk),
-    .enable      (config_write | reset),
+    .enable      (config_write | core_reset),
     .test_enable (scan_en),
     .gated_clk   (config_clk)
   );
 
   nqe_clock_gate u_gate_count (
     .clk         (clk),
-    .enable      (count_event | reset),
+    .enable      (count_event | core_reset),
     .test_enable (scan_en),
     .gated_clk   (count_clk)
   );
@@ -234,7 +242,7 @@ module nqe_regs (
 
     nqe_clock_gate u_gate_door (
       .clk         (clk),
-      .enable      (door_write[q] | reset),
+      .enable      (door_write[q] | core_reset),
       .test_enable (scan_en),
       .gated_clk   (door_clk[q])
     );
@@ -242,7 +250,7 @@ module nqe_regs (
     logic [61:0] address;
 
     always_ff @(posedge door_clk[q]) begin
-      if (reset) begin
+      if (core_reset) begin
         address <= '0;
       end else if (queue_reg[0]) begin
         address[61:30] <= merge_door_hi;
@@ -256,7 +264,7 @@ module nqe_regs (
 
   // configuration
   always_ff @(posedge config_clk) begin
-    if (reset) begin
+    if (core_reset) begin
       queue_enable <= '0;
       doorbell_stride <= 14'd1;
       bar_base <= '0;
@@ -283,7 +291,7 @@ module nqe_regs (
 
   always_ff @(posedge count_clk) begin
     for (int c = 0; c < 5; c++) begin
-      if (reset) begin
+      if (core_reset) begin
         counter[c] <= '0;
       end else if (write & hit_count[c]) begin
         counter[c] <= 16'(count_pulse[c]);
@@ -309,7 +317,7 @@ module nqe_regs (
 
   // handshake: acknowledge one cycle after the access, drop both with the request
   always_ff @(posedge ctrl_clk) begin
-    if (reset) begin
+    if (core_reset) begin
       accessed <= 1'b0;
       acknowledge <= 1'b0;
     end else begin

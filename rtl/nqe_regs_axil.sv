@@ -1,7 +1,8 @@
 module nqe_regs_axil (
   input  logic        cfg_clk,
   input  logic        cfg_reset,
-  input  logic        core_reset,
+  input  logic        core_reset_sync,
+  output logic        core_reset_seen,
   input  logic        scan_en,
 
   input  logic        axil_awvalid,
@@ -100,9 +101,9 @@ module nqe_regs_axil (
   logic        bvalid_q;
   logic        rvalid_q;
 
-  assign axil_awready = awready_q & ~cfg_reset;
-  assign axil_wready = wready_q & ~cfg_reset;
-  assign axil_arready = arready_q & ~cfg_reset;
+  assign axil_awready = awready_q & ~cfg_reset & ~core_reset_seen;
+  assign axil_wready = wready_q & ~cfg_reset & ~core_reset_seen;
+  assign axil_arready = arready_q & ~cfg_reset & ~core_reset_seen;
   assign axil_bvalid = bvalid_q & ~cfg_reset;
   assign axil_rvalid = rvalid_q & ~cfg_reset;
 
@@ -123,6 +124,12 @@ module nqe_regs_axil (
     ar_addr <= axil_araddr[15:2];
   end
 
+  // core reset as seen by the port; the core logic enters reset only from the edge that sets this
+  // flop, so it needs no reset of its own and a cfg reset cannot hold the core reset off
+  always_ff @(posedge ctrl_clk) begin
+    core_reset_seen <= core_reset_sync;
+  end
+
   // one access at a time, writes first; a core reset turns the access into SLVERR
   logic write_waiting;
   logic read_waiting;
@@ -136,17 +143,17 @@ module nqe_regs_axil (
 
   assign write_waiting = aw_full & w_full & ~bvalid_q;
   assign read_waiting = ar_full & ~rvalid_q;
-  assign write_aborted = aw_abort | w_abort | core_reset;
-  assign read_aborted = ar_abort | core_reset;
+  assign write_aborted = aw_abort | w_abort | core_reset_seen;
+  assign read_aborted = ar_abort | core_reset_seen;
   assign issue_write = ~request & write_waiting & ~write_aborted & ~acknowledge;
   assign issue_read = ~request & ~write_waiting & read_waiting & ~read_aborted & ~acknowledge;
   assign write_error = ~request & write_waiting & write_aborted;
   assign read_error = ~request & ~write_waiting & read_waiting & read_aborted;
-  assign write_done = write_error | (request & request_write & (core_reset | acknowledge));
-  assign read_done = read_error | (request & ~request_write & (core_reset | acknowledge));
+  assign write_done = write_error | (request & request_write & (core_reset_seen | acknowledge));
+  assign read_done = read_error | (request & ~request_write & (core_reset_seen | acknowledge));
 
   always_ff @(posedge r_clk) begin
-    if (read_error | core_reset) begin
+    if (read_error | core_reset_seen) begin
       axil_rresp <= RespSlverr;
       axil_rdata <= '0;
     end else begin
@@ -175,12 +182,12 @@ module nqe_regs_axil (
       aw_full <= aw_take | (aw_full & ~write_done);
       w_full <= w_take | (w_full & ~write_done);
       ar_full <= ar_take | (ar_full & ~read_done);
-      aw_abort <= aw_take ? core_reset : aw_abort | (aw_full & core_reset);
-      w_abort <= w_take ? core_reset : w_abort | (w_full & core_reset);
-      ar_abort <= ar_take ? core_reset : ar_abort | (ar_full & core_reset);
-      awready_q <= ~core_reset & ~(aw_take | (aw_full & ~write_done));
-      wready_q <= ~core_reset & ~(w_take | (w_full & ~write_done));
-      arready_q <= ~core_reset & ~(ar_take | (ar_full & ~read_done));
+      aw_abort <= ~aw_take & (aw_abort | (aw_full & core_reset_seen));
+      w_abort <= ~w_take & (w_abort | (w_full & core_reset_seen));
+      ar_abort <= ~ar_take & (ar_abort | (ar_full & core_reset_seen));
+      awready_q <= ~(aw_take | (aw_full & ~write_done));
+      wready_q <= ~(w_take | (w_full & ~write_done));
+      arready_q <= ~(ar_take | (ar_full & ~read_done));
 
       if (issue_write | issue_read) begin
         request <= 1'b1;
@@ -191,7 +198,7 @@ module nqe_regs_axil (
 
       if (write_done) begin
         bvalid_q <= 1'b1;
-        axil_bresp <= (write_error | core_reset) ? RespSlverr : response;
+        axil_bresp <= (write_error | core_reset_seen) ? RespSlverr : response;
       end else if (axil_bready) begin
         bvalid_q <= 1'b0;
       end
