@@ -560,4 +560,34 @@ module nqe_builder (
   assign sq_head = head;
   assign sq_tail = tail_written;
 
+  // invariants, judged once a reset has been seen so that a random start cannot trip them;
+  // the start value serves simulation alone, and synthesis drops the flop
+  /* verilator lint_off PROCASSINIT */
+  logic checking = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+  logic write_busy;
+
+  always_comb begin
+    write_busy = 1'b0;
+    for (int c = 0; c < 2; c++) begin
+      if (build_wr_prp) begin
+        write_busy |= cmd_valid[c] & cmd_list[c] & (cmd_slot[c] == build_wr_addr[7:1]);
+      end else begin
+        write_busy |= cmd_valid[c] & ({cmd_queue[c], cmd_entry[c]} == {build_wr_addr, build_wr_bank[1]});
+      end
+    end
+  end
+
+  always_ff @(posedge ctrl_clk) begin
+    if (reset) begin
+      checking <= 1'b1;
+    end else if (checking) begin
+      assert (!(accept && port_valid && !handle)) else $error("descriptor beat taken over one not yet handled");
+      assert (!(start_command && cmd_valid[cmd_write_ptr])) else $error("third command started");
+      assert (!(complete && !cmd_valid[cmd_read_ptr])) else $error("last word of no command");
+      assert (!(allocate && slot_used[slot_next])) else $error("PRP slot %0d given while in use", slot_next);
+      assert (!(build_wr_valid && !write_busy)) else $error("write to an entry or slot outside the busy set");
+    end
+  end
+
 endmodule

@@ -214,4 +214,21 @@ module nqe_regs_axil (
   assign request_wdata = w_data;
   assign request_wstrb = w_strb;
 
+  // invariants, judged once a cfg reset has been seen so that a random start cannot trip them;
+  // the start value serves simulation alone, and synthesis drops the flop
+  /* verilator lint_off PROCASSINIT */
+  logic checking = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge ctrl_clk) begin
+    if (cfg_reset) begin
+      checking <= 1'b1;
+    end else if (checking) begin
+      assert (!(request && request_write && (aw_take || w_take))) else $error("write address or data taken under a request");
+      assert (!(request && !request_write && ar_take)) else $error("read address taken under a request");
+      assert (!(write_done && bvalid_q)) else $error("write response overwritten");
+      assert (!(read_done && rvalid_q)) else $error("read response overwritten");
+    end
+  end
+
 endmodule
