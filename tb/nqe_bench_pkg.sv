@@ -198,6 +198,7 @@ package nqe_bench_pkg;
     bit data_done;
     longint start_time;
     longint accept_time;
+    longint present_time;
     longint response_time;
     bit check;
     bit [31:0] old_value;
@@ -215,6 +216,7 @@ package nqe_bench_pkg;
       data_done = 0;
       start_time = -1;
       accept_time = -1;
+      present_time = -1;
       response_time = -1;
       check = 1;
     endfunction

@@ -145,6 +145,8 @@ module automatic nqe_tb;
 
   // reset history, one bit per edge, bit 0 the latest
   bit [3:0] core_low;
+  bit core_seen_at_cfg;
+  bit core_in_reset;
   bit [3:0] cfg_low;
   bit core_armed;
   bit cfg_armed;
@@ -282,15 +284,15 @@ module automatic nqe_tb;
     while (model.errors.size() != 0) report_error(model.errors.pop_front());
   endfunction
 
-  // core reset state: the synchronized reset is high in the cycle after edge k when the port was low at edge k-1
+  // The synchronized core reset is high after edge k when the port was low at edge k-1. It takes effect
+  // at a cfg_clk edge that sees it high and ends as soon as it falls, so the core and the register port
+  // enter reset together.
   function bit core_gated();
-    return core_low[1];
+    return core_low[1] && core_seen_at_cfg;
   endfunction
 
-  // the AXI4-Lite readies are cfg_clk registers: low after a cfg_clk edge that sampled the synchronized
-  // core reset, which is high in a cycle when core_rst_n was low two edges before
   function bit axil_core_gated();
-    return cfg_clk ? core_low[2] : core_low[3];
+    return core_gated();
   endfunction
 
   function bit cfg_gated();
@@ -412,11 +414,16 @@ module automatic nqe_tb;
                                axil_awvalid, axil_awready, axil_wvalid, axil_wready, axil_arvalid, axil_arready));
       s_aw_fire = axil_awvalid && axil_awready === 1'b1;
       s_w_fire = axil_wvalid && axil_wready === 1'b1;
+      // presented at the cfg_clk edge before this sample point
       s_bvalid = axil_bvalid === 1'b1;
+      if (s_bvalid && axil_write_op != null)
+        if (axil_write_op.present_time < 0) axil_write_op.present_time = cycle - 1;
       s_b_fire = s_bvalid && axil_bready;
       s_bresp = axil_bresp;
       s_ar_fire = axil_arvalid && axil_arready === 1'b1;
       s_rvalid = axil_rvalid === 1'b1;
+      if (s_rvalid && axil_read_op != null)
+        if (axil_read_op.present_time < 0) axil_read_op.present_time = cycle - 1;
       s_r_fire = s_rvalid && axil_rready;
       s_rresp = axil_rresp;
       s_rdata = axil_rdata;
@@ -436,7 +443,10 @@ module automatic nqe_tb;
 
   function void after_edge();
     bit cfg_edge = cfg_clk == 1;
+    bit was_in_reset = core_in_reset;
     core_low = {core_low[2:0], !core_rst_n};
+    if (cfg_edge) core_seen_at_cfg = core_low[2];
+    core_in_reset = core_gated();
     if (cfg_edge) cfg_low = {cfg_low[2:0], !cfg_rst_n};
 
     if (cfg_edge) take_axil();
@@ -447,8 +457,8 @@ module automatic nqe_tb;
     if (s_cqe_fire) take_cqe();
     drain_model_errors();
 
-    if (core_low[1] && !core_low[2]) core_reset_acted();
-    if (!core_low[1] && core_low[2]) core_release_time = cycle;
+    if (core_in_reset && !was_in_reset) core_reset_acted();
+    if (!core_in_reset && was_in_reset) core_release_time = cycle;
     if (cfg_edge && cfg_low[1] && !cfg_low[2]) cfg_reset_acted();
 
     if (core_armed && !core_gated()) begin
@@ -814,7 +824,7 @@ module automatic nqe_tb;
       if (s_w_fire) op.data_done = 1;
       if ((s_aw_fire || s_w_fire) && op.address_done && op.data_done) begin
         op.accept_time = cycle;
-        if (core_low[2] && axil_core_reset_hit_write < 0) axil_core_reset_hit_write = cycle;
+        if (core_gated() && axil_core_reset_hit_write < 0) axil_core_reset_hit_write = cycle;
         if (core_armed && !core_gated()) model.register_write_begin(cycle, op.address, op.data, op.strobe);
       end
       if (s_b_fire) begin
@@ -834,7 +844,7 @@ module automatic nqe_tb;
       if (s_ar_fire) begin
         op.address_done = 1;
         op.accept_time = cycle;
-        if (core_low[2] && axil_core_reset_hit_read < 0) axil_core_reset_hit_read = cycle;
+        if (core_gated() && axil_core_reset_hit_read < 0) axil_core_reset_hit_read = cycle;
       end
       if (s_r_fire) begin
         if (!op.address_done) report_error("axil: read response before the address was taken");
@@ -854,9 +864,10 @@ module automatic nqe_tb;
     bit [1:0] expected = model.write_response(op.address);
     op.status = AXIL_DONE;
     if (axil_core_reset_hit_write >= 0) begin
-      if (op.response != 2'b10 && op.response_time > axil_core_reset_hit_write + 6)
-        report_error($sformatf("axil: write to %03h cut by core reset at cycle %0d answered %0d at cycle %0d, expected SLVERR",
-                               op.address, axil_core_reset_hit_write, op.response, op.response_time));
+      // a response presented by the edge at which the reset took effect is kept
+      if (op.response != 2'b10 && op.present_time > axil_core_reset_hit_write)
+        report_error($sformatf("axil: write to %03h cut by core reset at cycle %0d answered %0d, presented at cycle %0d, expected SLVERR",
+                               op.address, axil_core_reset_hit_write, op.response, op.present_time));
       if (op.response != 2'b10 && op.response != expected)
         report_error($sformatf("axil: write to %03h answered %0d", op.address, op.response));
       axil_core_reset_hit_write = -1;
@@ -885,9 +896,9 @@ module automatic nqe_tb;
     bit [1:0] expected = mapped ? 2'b00 : 2'b11;
     op.status = AXIL_DONE;
     if (axil_core_reset_hit_read >= 0) begin
-      if (op.response != 2'b10 && op.response_time > axil_core_reset_hit_read + 6)
-        report_error($sformatf("axil: read of %03h cut by core reset at cycle %0d answered %0d, expected SLVERR",
-                               op.address, axil_core_reset_hit_read, op.response));
+      if (op.response != 2'b10 && op.present_time > axil_core_reset_hit_read)
+        report_error($sformatf("axil: read of %03h cut by core reset at cycle %0d answered %0d, presented at cycle %0d, expected SLVERR",
+                               op.address, axil_core_reset_hit_read, op.response, op.present_time));
       if (op.response == 2'b10 && op.read_data != 0)
         report_error($sformatf("axil: read of %03h answered SLVERR with data %08h, expected 0", op.address, op.read_data));
       axil_core_reset_hit_read = -1;
@@ -1221,6 +1232,8 @@ module automatic nqe_tb;
     filler_queues = 16'hFFFF;
     filler_entries = 32;
     core_low = 0;
+    core_seen_at_cfg = 0;
+    core_in_reset = 0;
     cfg_low = 0;
     core_armed = 0;
     cfg_armed = 0;

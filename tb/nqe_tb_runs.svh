@@ -722,7 +722,7 @@
     axil_queue.push_back(first_access);
     core_rst_n = 1;
     while (write_op.status == AXIL_WAITING) @(tick);
-    if (write_op.status == AXIL_DONE && write_op.response != 2'b10 && write_op.response_time > core_reset_act_time + 6)
+    if (write_op.status == AXIL_DONE && write_op.response != 2'b10 && write_op.present_time > core_reset_act_time)
       report_error("core reset: the write open across it did not end with SLVERR");
     axil_read('h004, value);
     if (!value[0]) report_error($sformatf("core reset: STATUS %08h shows no CQ clearing during the sweep", value));
