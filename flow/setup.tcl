@@ -2,7 +2,7 @@ set top nqe
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set stack_dir build/stack
 set block_dir [expr {[info exists ::env(NQE_BUILD)] ? $::env(NQE_BUILD) : "build/nqe"}]
-set tracker_depth [expr {[info exists ::env(TRACKER_DEPTH)] ? $::env(TRACKER_DEPTH) : 16}]
+set tracker_depth [expr {[info exists ::env(TRACKER_DEPTH)] ? $::env(TRACKER_DEPTH) : 14}]
 set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
 
 # derived seven-metal stack

@@ -1,5 +1,5 @@
 module nqe #(
-  parameter int TRACKER_DEPTH = 16
+  parameter int TRACKER_DEPTH = 14
 ) (
   input  logic         core_clk,
   input  logic         cfg_clk,
