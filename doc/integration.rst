@@ -60,7 +60,7 @@ The block's port budgets count from the mean clock arrival at its registers, so 
 Resets and scan
 ---------------
 
-core_rst_n and cfg_rst_n are active low and may be asserted asynchronously, each alone or both in any order. Each is synchronized inside the block, on assertion and release, and must stay low for at least the minimum length that Interface gives (section Clocks and resets). No port acts on a transfer while the logic behind it is in reset. The AXI4-Lite readies follow a core reset one cfg_clk edge later, and a transfer taken at that edge ends with SLVERR without reaching a register.
+core_rst_n and cfg_rst_n are active low and may be asserted asynchronously, each alone or both in any order. Each is synchronized inside the block, on assertion and release, and must stay low for at least the minimum length that Interface gives (section Clocks and resets). No port acts on a transfer while the logic behind it is in reset. The core logic enters reset at the first cfg_clk edge that sees the synchronized core reset, at the third or fourth core_clk edge after core_rst_n is asserted, and every ready output, the AXI4-Lite readies included, is low from that edge.
 
 In shift mode test_mode is high, which bypasses the synchronizers, and the tester must hold both reset ports high while it shifts. scan_en is the shift enable and also opens every clock gate. The 16 chains run from scan_in[15:0] to scan_out[15:0] on the west edge.
 

@@ -320,7 +320,7 @@ Register interface
 
 The configuration, counters and status registers are in the core_clk domain. nqe_regs_axil holds the AXI4-Lite handshake and its address, data, strobe and response registers on cfg_clk at the east edge. It serves one access at a time, a waiting write ahead of a waiting read, and passes it to nqe_regs by a four-phase handshake over the single-cycle paths of Clocks. It raises a request with the address and data. nqe_regs performs the access in the first core_clk cycle that sees the request and raises its acknowledge with the response one cycle later, and both fall in turn. The response is registered on cfg_clk, so a write's response is presented at least two core_clk cycles after the new value is in place, and the units use the new value from the cycle in which the response is presented at the latest. A core reset ends the access with SLVERR (reads return 0). A cfg reset alone abandons the transfer and keeps the configuration. If nqe_regs had seen the request, the write is done with all its strobed bytes, and nqe_regs drops its acknowledge when the request falls.
 
-The AXI4-Lite readies are cfg_clk registers. A path from a core_clk register to an axil\_ output would start at the core_clk edge between two cfg_clk edges and have 1,000 - 900 - 30 = 70 ps, less both clock insertions, so the readies cannot follow the synchronized core reset combinationally. They fall after the first cfg_clk edge that samples it, and a transfer taken at that edge completes with SLVERR without reaching a register. A cfg reset reaches the readies directly, since it is a cfg_clk signal. The register map is given in Interface (section AXI4-Lite).
+The AXI4-Lite readies are cfg_clk registers. A path from a core_clk register to an axil\_ output would start at the core_clk edge between two cfg_clk edges and have 1,000 - 900 - 30 = 70 ps, less both clock insertions, so the readies cannot follow the synchronized core reset combinationally. The core reset is therefore applied to the core logic only once the register port has seen it. A cfg_clk flop without a reset of its own (core_reset_seen) samples the core reset synchronizer at every cfg_clk edge and drops the readies at that edge, and the core_clk units take the synchronizer's output ANDed with that flop. Every interface thus stops taking transfers at the same edge, at the third or fourth core_clk edge after core_rst_n is asserted. Release is not delayed, and with test_mode high the synchronizer's output drives the core reset alone. A cfg reset reaches the readies directly, since it is a cfg_clk signal. The register map is given in Interface (section AXI4-Lite).
 
 Port budgets
 ------------
