@@ -234,6 +234,9 @@ ruleset q: queue_t; list: boolean do
     & descriptors_left > 0
   ==>
   begin
+    cover "a descriptor was offered for a full queue" enabled[q] & queue_full(q);
+    cover "a list was offered with no slot free"
+      list & enabled[q] & forall s: slot_t do !isundefined(slot_owner[s]) end;
     descriptors_left := descriptors_left - 1;
     descriptor.queue := q;
     descriptor.list := list;
@@ -271,6 +274,7 @@ ruleset q: queue_t do
     & (!DISABLE_WAITS_FOR_BUILDER | builder_holds(q) = 0)
   ==>
   begin
+    cover "a queue was disabled with commands in its sq" sq_head[q] != sq_tail[q];
     undefine drive[q];
     drive[q].state := drive_deleted;
     iop_queue[q] := iop_disabled;
@@ -555,6 +559,8 @@ ruleset q: queue_t do
     !isundefined(cqe_write[q].index)
   ==>
   begin
+    cover "a cqe write landed during the monitor's read of its queue"
+      !isundefined(monitor_read.queue) & monitor_read.queue = q;
     if enabled[q] then
       cq[q][cqe_write[q].index] := cqe_write[q].cqe;
       cq_pending[q] := true;
@@ -597,6 +603,7 @@ begin
   q := monitor_read.queue;
   head := cq_head[q];
 
+  cover "the sq head wrapped" sq_head[q] > cq[q][head].sq_head;
   e := sq_head[q];
   while e != cq[q][head].sq_head do
     assert e != sq_tail[q] "sq head moved past the tail";
@@ -606,6 +613,11 @@ begin
   sq_head[q] := e;
 
   s := cq[q][head].cid.slot;
+  cover "a cqe without a list named a slot of its own queue"
+    !cq[q][head].cid.list & !isundefined(slot_owner[s]) & slot_owner[s] = q;
+  cover "a cqe named another queue's slot"
+    cq[q][head].stray & !isundefined(slot_owner[s]) & slot_owner[s] != q;
+  cover "the cq phase inverted" head = CQ_SIZE - 1;
   if cq[q][head].cid.list | !RELEASE_NEEDS_LIST_FLAG then
     if !isundefined(slot_owner[s]) then
       if slot_owner[s] = q then
