@@ -52,7 +52,7 @@ package nqe_model_pkg;
     longint commit_time;
     bit orphan;
     bit [47:0] bar_base;
-    bit [47:0] bar_base_alternate;
+    bit [47:0] bar_bases [$];
     bit [31:0] sqe [16];
     bit [31:0] prp [32];
     unit_version sq_version;
@@ -80,6 +80,13 @@ package nqe_model_pkg;
 
   class command_list;
     command_record items [$];
+  endclass
+
+  // a BAR base value and the cycles in which the builder may use it
+  class bar_base_span;
+    bit [47:0] value;
+    longint first;
+    longint last;
   endclass
 
   class chunk_expect;
@@ -112,7 +119,7 @@ package nqe_model_pkg;
     bit [63:0] sq_doorbell [16];
     bit [63:0] previous_sq_doorbell [16];
     bit [15:0] previous_stride;
-    bit [47:0] previous_bar_base;
+    bar_base_span bar_history [$];
     longint config_change_time;
 
     // a register write whose address and data were taken but whose response is still to come
@@ -204,7 +211,8 @@ package nqe_model_pkg;
       stride = 16'h0004;
       previous_stride = 16'h0004;
       bar_base = 0;
-      previous_bar_base = 0;
+      bar_history.delete();
+      note_bar_base(t);
       config_change_time = -100;
       write_open = 0;
       for (int q = 0; q < 16; q++) begin
@@ -375,11 +383,35 @@ package nqe_model_pkg;
           end
       endcase
       write_open = 1;
-      if (pending_bar_base != bar_base)
-        for (int k = 0; k < 16; k++) begin
-          command_list pending = uncommitted[k];
-          foreach (pending.items[i]) pending.items[i].bar_base_alternate = pending_bar_base;
-        end
+      if (pending_bar_base != bar_base) begin
+        bar_base_span span = new();
+        span.value = pending_bar_base;
+        span.first = t;
+        span.last = NEVER;
+        bar_history.push_back(span);
+      end
+    endfunction
+
+    // The written value applies between the write's acceptance and one cycle after its response, and
+    // every older value may be used until then.
+    function void note_bar_base(longint t);
+      if (bar_history.size() == 0 || bar_history[bar_history.size() - 1].value != bar_base) begin
+        bar_base_span span = new();
+        span.value = bar_base;
+        span.first = t;
+        span.last = NEVER;
+        bar_history.push_back(span);
+      end
+      for (int i = 0; i < bar_history.size() - 1; i++)
+        if (bar_history[i].last > t + 1) bar_history[i].last = t + 1;
+      while (bar_history.size() > 1 && bar_history[0].last < t - 1000) void'(bar_history.pop_front());
+    endfunction
+
+    // BAR base values that the builder may have used between two cycles
+    function void bar_bases_between(longint first, longint last, ref bit [47:0] values [$]);
+      values.delete();
+      foreach (bar_history[i])
+        if (bar_history[i].first <= last && bar_history[i].last >= first) values.push_back(bar_history[i].value);
     endfunction
 
     function void register_write(longint t, int address, bit [31:0] value, bit [3:0] strobe);
@@ -388,7 +420,6 @@ package nqe_model_pkg;
       address[1:0] = 0;
       write_open = 0;
       if (write_response(address) != 2'b00) return;
-      previous_bar_base = bar_base;
       case (address)
         'h008: begin
           merged = apply_strobe({16'h0, queue_enable}, value, strobe);
@@ -406,10 +437,12 @@ package nqe_model_pkg;
         'h010: begin
           merged = apply_strobe({bar_base[15:0], 16'h0}, value, strobe);
           bar_base[15:0] = merged[31:16];
+          note_bar_base(t);
           return;
         end
         'h014: begin
           bar_base[47:16] = apply_strobe(bar_base[47:16], value, strobe);
+          note_bar_base(t);
           return;
         end
         'h020: begin count_ur = 0; return; end
@@ -706,6 +739,18 @@ package nqe_model_pkg;
       end
     endfunction
 
+    function bit another_version_matches(read_request r, longint t, int unit, int skip, int offsets [$], bit [31:0] values [$]);
+      version_chain h = history[unit];
+      for (int k = 0; k < h.items.size(); k++) begin
+        bit ok = 1;
+        if (k == skip || h.items[k].slot_open || !version_alive(unit, k, r.accept_time, t)) continue;
+        foreach (offsets[i])
+          if (!dword_matches(unit, h.items[k], offsets[i], values[i])) ok = 0;
+        if (ok) return 1;
+      end
+      return 0;
+    endfunction
+
     // the data of one chunk, for the dwords of one unit, must equal one version of it
     function bit check_unit(read_request r, longint t, int unit, int offsets [$], bit [31:0] values [$], output string why);
       version_chain h = history[unit];
@@ -732,7 +777,10 @@ package nqe_model_pkg;
             slot_reason = reason;
             continue;
           end
-          if (slot >= 0 && !bind_slot(commands_by_id(v.command), slot, t, why)) return 0;
+          // an older entry that the read may also have seen leaves the slot unknown
+          if (slot >= 0 && !another_version_matches(r, t, unit, k, offsets, values) &&
+              !bind_slot(commands_by_id(v.command), slot, t, why))
+            return 0;
         end
         foreach (offsets[i]) learn(unit, v, offsets[i], values[i]);
         return 1;
@@ -769,11 +817,13 @@ package nqe_model_pkg;
     function int slot_named(unit_version v, int offsets [$], bit [31:0] values [$], output string why);
       command_record c = commands_by_id(v.command);
       int slot = slot_named_with(c, c.bar_base, offsets, values, why);
-      if (slot == -2 && c.bar_base_alternate != c.bar_base) begin
+      foreach (c.bar_bases[i]) begin
         string other;
-        slot = slot_named_with(c, c.bar_base_alternate, offsets, values, other);
+        if (slot != -2) break;
+        if (c.bar_bases[i] == c.bar_base) continue;
+        slot = slot_named_with(c, c.bar_bases[i], offsets, values, other);
         if (slot != -2) begin
-          c.bar_base = c.bar_base_alternate;
+          c.bar_base = c.bar_bases[i];
           why = "";
         end
       end
@@ -1029,9 +1079,6 @@ package nqe_model_pkg;
           c.iop_tag = data[31:24];
           c.first_time = t;
           c.bar_base = bar_base;
-          if (write_open) c.bar_base_alternate = pending_bar_base;
-          else if (t <= config_change_time + 2) c.bar_base_alternate = previous_bar_base;
-          else c.bar_base_alternate = bar_base;
           c.beats = 1;
           for (int k = 0; k < 8; k++) c.sqe[k] = data[32 * k +: 32];
           c.sqe[0][31:16] = {c.list, 7'h0, c.iop_tag};
@@ -1066,6 +1113,7 @@ package nqe_model_pkg;
         c.beats++;
         if (desc_beat_index == 1) begin
           for (int k = 0; k < 8; k++) c.sqe[8 + k] = data[32 * k +: 32];
+          bar_bases_between(c.first_time, t + 1, c.bar_bases);
           if (c.list) begin
             {c.sqe[9], c.sqe[8]} = {c.bar_base, 16'h0} + 64'h8000;
             c.sq_version.slot_open = 1;
