@@ -553,6 +553,16 @@ module automatic nqe_tb;
         length = 32;
         offset = block * 32;
       end
+      2: begin
+        // one-beat reads, which hold an entry longest for each beat
+        case (rng.range(0, 3))
+          0: length = 1;
+          1: length = 2;
+          2: length = 4;
+          default: length = 8;
+        endcase
+        offset = entry * 16 + 8 * rng.range(0, 1) + rng.range(0, 8 - length);
+      end
       default: begin
         case (rng.range(0, 5))
           0: length = 1;
@@ -1114,7 +1124,7 @@ module automatic nqe_tb;
     axil_expect('h000, ID_VALUE, "ID");
     axil_read('h004, value);
     model.tracker_depth = value[20:16];
-    if (value[20:16] < 8 || value[20:16] > 24)
+    if (value[20:16] < 14 || value[20:16] > 24)
       report_error($sformatf("STATUS after reset shows %0d free tracker entries", value[20:16]));
     if (value[1:0] != 0) report_error($sformatf("STATUS after reset reads %08h", value));
     configure(queues);

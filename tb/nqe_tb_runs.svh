@@ -171,6 +171,22 @@
     finish_run();
   endtask
 
+  // one-chunk reads of a busy entry at a dword address, sent until pcie_cq_tready stays low
+  task automatic fill_tracker(int address, ref cq_packet fill [$], output int taken);
+    fill.delete();
+    taken = 0;
+    for (int i = 0; i < 32; i++) begin
+      cq_packet p = script_read(address + 4 * (i % 4), 4);
+      longint start = cycle;
+      p.strict = 1;
+      fill.push_back(p);
+      send_packet(p);
+      while (p.sent == 0 && cycle - start < 40) @(tick);
+      if (p.sent == 0) break;
+      taken++;
+    end
+  endtask
+
   // half the tracker held on a busy entry
   task automatic run_hazard();
     int depth;
@@ -179,15 +195,16 @@
     int held_entries;
     longint beats_start;
     longint window = 4000;
+    longint start;
     int figure;
+    int taken;
     bit [31:0] value;
     descriptor d;
+    cq_packet fill [$];
     cq_packet held [$];
     int shapes [$][2];
-    watchdog_cycles = 16000;
+    watchdog_cycles = 24000;
     start_run(2, 16'hFFFF);
-    depth = model.tracker_depth;
-    held_count = depth / 2;
 
     // commands to read back in queues 1 to 15
     for (int q = 1; q < 16; q++)
@@ -199,7 +216,34 @@
     wait_descriptors_out();
     settle();
 
-    // beat 0 only: the builder keeps queue 0 entry 0 busy
+    // tracker size from the ports: one-chunk reads of a busy entry fill it, and one more waits in the
+    // request register with pcie_cq_tready low
+    d = make_descriptor(rng, 0, 1, 2, 8'h54);
+    d.hold_after = 0;
+    desc_hold = 1;
+    iop.taken(d);
+    iop.scripted.push_back(d);
+    while (d.sent == 0) @(tick);
+    wait_cycles(4);
+    fill_tracker(0, fill, taken);
+    axil_read('h004, value);
+    depth = taken - 1;
+    $display("hazard: the tracker took %0d held reads and one waits in the request register; STATUS read %0d free after reset, %0d now",
+             depth, model.tracker_depth, value[20:16]);
+    if (depth < 14 || depth > 24)
+      report_error($sformatf("hazard: the tracker holds %0d reads, outside the 14 to 24 entries of the specification", depth));
+    if (model.tracker_depth != depth)
+      report_error($sformatf("hazard: STATUS showed %0d free tracker entries after reset, but the tracker holds %0d reads",
+                             model.tracker_depth, depth));
+    if (value[20:16] != 0)
+      report_error($sformatf("hazard: STATUS shows %0d free tracker entries with the tracker full", value[20:16]));
+    model.tracker_depth = depth;
+    desc_hold = 0;
+    foreach (fill[i]) wait_packet_done(fill[i]);
+    wait_descriptors_out();
+    settle();
+
+    // beat 0 only: the builder keeps queue 0 entry 1 busy
     d = make_descriptor(rng, 0, 1, 2, 8'h55);
     d.hold_after = 0;
     desc_hold = 1;
@@ -208,10 +252,12 @@
     while (d.sent == 0) @(tick);
     wait_cycles(4);
 
+    // 256-byte, 512-byte and 2 KiB reads among them, each holding one entry
+    held_count = depth / 2;
     shapes = '{'{0, 64}, '{0, 128}, '{0, 512}, '{0, 16}, '{2, 4}, '{15, 1}, '{0, 32}, '{8, 512},
                '{1, 31}, '{4, 100}, '{3, 256}, '{0, 8}};
     for (int i = 0; i < held_count; i++) begin
-      cq_packet p = script_read(shapes[i % shapes.size()][0], shapes[i % shapes.size()][1]);
+      cq_packet p = script_read(16 + shapes[i % shapes.size()][0], shapes[i % shapes.size()][1]);
       p.strict = 1;
       held.push_back(p);
       send_packet(p);
@@ -221,29 +267,53 @@
     axil_read('h004, value);
     free_entries = value[20:16];
     held_entries = depth - free_entries;
-    $display("FIGURE held_entries %0d", held_entries);
-    if (held_entries > depth / 2 || held_entries < 1)
-      report_error($sformatf("hazard: %0d held requests occupy %0d of %0d tracker entries", held_count, held_entries, depth));
+    if (held_entries != held_count)
+      report_error($sformatf("hazard: with %0d held requests STATUS shows %0d of %0d tracker entries taken", held_count,
+                             held_entries, depth));
 
-    filler_kind = 1;
+    // live traffic on queues 1 to 15: mixed lengths, then one-beat reads only
     filler_queues = 16'hFFFE;
     filler_entries = 8;
     filler_target = 40;
-    filler_on = 1;
-    wait_cycles(300);
-    beats_start = cc_beats;
-    wait_cycles(int'(window));
-    figure = int'((cc_beats - beats_start) * 1000 / window);
+    figure = 1000;
+    for (int kind = 1; kind <= 2; kind++) begin
+      int rate;
+      filler_kind = kind;
+      filler_on = 1;
+      wait_cycles(300);
+      beats_start = cc_beats;
+      wait_cycles(int'(window));
+      rate = int'((cc_beats - beats_start) * 1000 / window);
+      $display("hazard: %0d completion beats per 1000 cycles with %0s reads live", rate, kind == 1 ? "mixed" : "one-beat");
+      if (rate < figure) figure = rate;
+    end
     foreach (held[i])
       if (held[i].first_beat_time >= 0)
         report_error($sformatf("hazard: held read at dword %0h completed while its entry was busy", held[i].address));
     filler_on = 0;
     $display("FIGURE held_cpl_beats_per_kcycle %0d", figure);
     if (figure < 1000)
-      report_error($sformatf("hazard: %0d completion beats per 1000 cycles with %0d entries held", figure, held_entries));
+      report_error($sformatf("hazard: %0d completion beats per 1000 cycles with %0d entries held", figure, held_count));
+
+    // the held requests still take exactly their entries: the free ones fill with reads of the busy entry
+    start = cycle;
+    while (script_open() != held.size() || beats_owed != 0) begin
+      if (cycle - start > 2000) break;
+      @(tick);
+    end
+    fill_tracker(16, fill, taken);
+    held_entries = depth - (taken - 1);
+    $display("FIGURE held_entries %0d", held_entries);
+    if (held_entries != held_count)
+      report_error($sformatf("hazard: %0d held requests took %0d of %0d tracker entries, seen at pcie_cq", held_count,
+                             held_entries, depth));
+    axil_read('h004, value);
+    if (value[20:16] != 0)
+      report_error($sformatf("hazard: STATUS shows %0d free tracker entries with the tracker full", value[20:16]));
 
     desc_hold = 0;
     foreach (held[i]) wait_packet_done(held[i]);
+    foreach (fill[i]) wait_packet_done(fill[i]);
     settle();
     check_quiet_registers("hazard");
     finish_run();
@@ -534,7 +604,8 @@
     rate = int'(descriptors_started - taken_start);
     $display("queues: %0d descriptors per 1000 cycles before, %0d with queue 5 full; the IOP had none to offer in %0d cycles",
              rate_before, rate, desc_idle_cycles - idle_start);
-    if (rate * 100 < rate_before * 95)
+    // the other queues keep their rate, one descriptor of up to four beats every four cycles
+    if (rate < rate_before - 2)
       report_error($sformatf("queues: %0d descriptors per 1000 cycles while queue 5 is full, %0d before", rate, rate_before));
 
     // descriptor for the full queue stalls until drive 5 frees an entry
