@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] views.tcl]
 
 open_stage 3_gpl
-free_test_ports
+free_scan_enable
 set_layers
 
 estimate_parasitics -placement

@@ -293,8 +293,6 @@ proc stitch_scan_chains {count report} {
   set box [$last_cfg getBBox]
   $lockup setLocation [$box xMin] [$box yMin]
   $lockup setPlacementStatus PLACED
-  # repair would otherwise resize the latch to DLLx2
-  $lockup setDoNotTouch 1
 
   set chains [list [concat $cfg_order [list $lockup] [serpentine $lead]]]
   foreach group [bisect $rest [lrange $sizes 1 end]] {
@@ -333,4 +331,7 @@ proc stitch_scan_chains {count report} {
     incr index
   }
   close $file
+
+  # repair would otherwise resize the latch to DLLx2
+  $lockup setDoNotTouch 1
 }

@@ -64,19 +64,21 @@ proc set_layers {} {
   source $::route_layers_tcl
 }
 
-# The SDC holds scan_en and test_mode low. Repair runs with them free, or it
-# leaves the 25,000-pin scan enable net unbuffered and the shift paths unrepaired.
-proc free_test_ports {} {
-  unset_case_analysis [get_ports {scan_en test_mode}]
+# The SDC holds scan_en low. Repair runs with it free, or it leaves the
+# 25,000-pin scan enable net unbuffered and the shift paths unrepaired.
+# test_mode stays low: with it free, the reset bypass makes port-to-port
+# paths that no repair can meet and that starve the real ones.
+proc free_scan_enable {} {
+  unset_case_analysis [get_ports scan_en]
 }
 
-proc hold_test_ports {} {
-  set_case_analysis 0 [get_ports {scan_en test_mode}]
+proc hold_scan_enable {} {
+  set_case_analysis 0 [get_ports scan_en]
 }
 
 # func mode, worst paths first
 proc report_timing {stage} {
-  hold_test_ports
+  hold_scan_enable
   set report [file join $::build_dir $stage.timing.rpt]
   puts "\n== $stage, func mode, slow corner"
   report_tns -digits 1
@@ -86,16 +88,16 @@ proc report_timing {stage} {
   report_checks -path_delay min -scenes fast -group_path_count 10 -sort_by_slack -format summary -digits 1 >> $report
   report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
   report_checks -path_delay max -scenes slow -group_path_count 10 -sort_by_slack -format summary -digits 1
-  free_test_ports
+  free_scan_enable
 }
 
 # stop on what the constraints leave untimed or the floorplan leaves loose
 proc check_constraints {} {
-  hold_test_ports
+  hold_scan_enable
   sta::redirect_string_begin
   check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks
   set text [string trim [sta::redirect_string_end]]
-  free_test_ports
+  free_scan_enable
   if {$text ne ""} {
     puts $text
     error "check_setup found unconstrained or unclocked logic"
