@@ -384,7 +384,7 @@ module nqe_tracker #(
   always_comb begin
     group_count = '0;
     for (int e = 0; e < DEPTH; e++) begin
-      group_count[e/4] = group_count[e/4] + 3'(~valid[e]);
+      group_count[e/4] = group_count[e/4] + {2'b00, ~valid[e]};
     end
     free_count = '0;
     for (int g = 0; g < GROUPS; g++) begin
