@@ -111,7 +111,6 @@ module nqe_builder (
   logic [15:0]       full;
   logic [15:0]       plain_ok;
   logic [15:0]       list_ok;
-  logic              any_ok;
   logic [127:0]      slot_used;
   logic [127:0][3:0] slot_owner;
   logic [6:0]        slot_next;
@@ -125,6 +124,7 @@ module nqe_builder (
   logic              port_first;
   logic              port_last;
   logic              port_enabled;
+  logic              port_room;
   logic [255:0]      port_data;
 
   logic [2:0]        beat;
@@ -159,6 +159,8 @@ module nqe_builder (
   logic [255:0]      spare_data;
 
   // port register; the beat is worked on in the next cycle
+  logic exact_ok;
+
   assign desc_ready = ready_q & ~reset;
   assign accept = desc_valid & desc_ready;
 
@@ -167,6 +169,7 @@ module nqe_builder (
     port_last <= desc_last;
     port_first <= expect_first;
     port_enabled <= enable_used[desc_data[19:16]];
+    port_room <= exact_ok;
   end
 
   // beat in the port register
@@ -174,6 +177,8 @@ module nqe_builder (
   logic       port_list;
   logic [4:0] port_entry;
   logic       start_drop;
+  logic       blocked;
+  logic       wait_space;
   logic       needs_word;
   logic       room;
   logic       handle;
@@ -186,12 +191,16 @@ module nqe_builder (
   assign port_queue = port_data[19:16];
   assign port_list = port_data[20];
   assign port_entry = tail_reserved[port_queue];
-  assign start_drop = port_last | ~port_enabled;
-  assign needs_word = port_first ? ~start_drop : beat != BeatDrop;
   assign pop = out_valid & build_wr_accept;
   assign complete = pop & out_last;
   assign room = ~spare_valid | pop;
-  assign handle = port_valid & (~needs_word | room);
+
+  // a beat 0 taken without room waits here, and is dropped if its queue is seen disabled meanwhile
+  assign start_drop = port_last | ~port_enabled | (~port_room & ~enable_seen[port_queue]);
+  assign blocked = full[port_queue] | (port_list & (pool_empty | (sweep_pending[port_queue] & enable_seen[port_queue])));
+  assign wait_space = port_first & ~port_room & ~start_drop & blocked;
+  assign needs_word = port_first ? ~start_drop : beat != BeatDrop;
+  assign handle = port_valid & ~wait_space & (~needs_word | room);
   assign push = handle & needs_word;
   assign start_command = handle & port_first & ~start_drop;
   assign allocate = start_command & port_list;
@@ -302,12 +311,11 @@ module nqe_builder (
   logic [2:0] occupancy;
   logic       space_ok;
   logic       next_first;
-  logic       held;
+  logic       port_wait_next;
   logic       pace_ok;
   logic       settle_ok;
   logic [1:0] commands;
   logic       flight_ok;
-  logic       exact_ok;
   logic       ready_next;
 
   assign port_valid_next = accept | (port_valid & ~handle);
@@ -318,13 +326,13 @@ module nqe_builder (
   assign occupancy = 3'(port_valid_next) + 3'(out_valid_next) + 3'(skid_valid_next) + 3'(spare_valid_next);
   assign space_ok = occupancy <= 3'd3;
   assign next_first = accept ? desc_last : expect_first;
-  assign held = desc_valid & ~accept;
   assign pace_ok = ~(accept & expect_first) & (pace <= 2'd1);
   assign settle_ok = ~(handle & port_first) & (settle <= 2'd1) & ~(port_valid_next & port_first_next);
   assign commands = 2'(cmd_valid[0]) + 2'(cmd_valid[1]) + 2'(start_command) - 2'(complete);
   assign flight_ok = commands <= 2'd1;
   assign exact_ok = desc_last | (desc_data[20] ? list_ok[desc_data[19:16]] : plain_ok[desc_data[19:16]]);
-  assign ready_next = space_ok & (~next_first | (pace_ok & settle_ok & flight_ok & (held ? exact_ok : any_ok)));
+  assign port_wait_next = accept ? expect_first & ~exact_ok : port_valid & ~handle;
+  assign ready_next = space_ok & ~port_wait_next & (~next_first | (pace_ok & settle_ok & flight_ok));
 
   // slot release, disable sweep and free slot search
   logic         release_inflight;
@@ -347,8 +355,8 @@ module nqe_builder (
     release_hit[slot_release_slot] = release_match;
   end
 
-  // a beat 0 taken before the disable was seen still allocates, so the sweep waits for it
-  assign sweep_go = (|sweep_pending) & ~(port_valid & port_first);
+  // a beat 0 taken before the disable was seen still allocates, so the sweep waits for it, but not for one that waits for space
+  assign sweep_go = (|sweep_pending) & ~(port_valid & port_first & ~wait_space);
 
   always_comb begin
     sweep_queue = 4'd0;
@@ -402,7 +410,6 @@ module nqe_builder (
       full <= '0;
       plain_ok <= '0;
       list_ok <= '0;
-      any_ok <= 1'b0;
       slot_used <= '0;
       slot_next <= '0;
       pool_empty <= 1'b0;
@@ -457,11 +464,10 @@ module nqe_builder (
         end
       end
 
-      // space seen by the next descriptor, in the enable view it will be taken with
+      // space for a beat 0 worked on two edges later, in the enable view of port_enabled
       full <= queue_enable & full_now;
-      plain_ok <= ~queue_enable | ~full_now;
-      list_ok <= ~queue_enable | (~full_now & ~sweep_next & {16{~&slot_used}});
-      any_ok <= ~|(queue_enable & full_now) & ~&slot_used & ~|sweep_next;
+      plain_ok <= ~enable_seen | ~full_now;
+      list_ok <= ~enable_seen | (queue_enable & ~full_now & ~sweep_next & {16{~&slot_used}});
 
       // slot pool
       for (int s = 0; s < 128; s++) begin
