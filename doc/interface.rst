@@ -319,7 +319,7 @@ A descriptor is two beats that carry the 64-byte SQE, followed by one to four PR
 
 The command builder writes the SQE to the tail entry of queue q with these changes. The CID becomes {list, slot[6:0], iop_tag[7:0]}, where slot is the PRP list slot given to the command, and 0 when list is 0. When list is 1, PRP entry 2 (dwords 8 and 9) becomes the bus address of the slot, {BAR_BASE, 16'h0} + 0x8000 + slot x 128. Each PRP list beat holds four 8-byte list entries, entry k of the beat in bits [64k+63:64k], and the beats fill the slot from its start. Every other field is written as given.
 
-When the SQE and its list are written, the tail advances and an SQ tail doorbell is requested. The builder accepts at most one descriptor every four cycles, so a descriptor of up to four beats is taken at full rate.
+When the SQE and its list are written, the tail advances and an SQ tail doorbell is requested. The builder accepts at most one descriptor every four cycles, so a descriptor of up to four beats is taken at full rate, also while other queues are full or no slot is free.
 
 .. list-table:: Descriptor outcomes
    :header-rows: 1
@@ -329,7 +329,7 @@ When the SQE and its list are written, the tail advances and an SQ tail doorbell
    * - queue enabled, not full, and a slot is free if list is 1
      - SQE and list written, tail advanced, doorbell requested
    * - queue full, or list is 1 and no slot is free
-     - desc_ready stays low on beat 0 until space is freed. The IOP must not offer such a descriptor, and desc_full and desc_prp_empty tell it when not to.
+     - Beat 0 is taken and waits in the builder until the queue has a free entry and, if list is 1, a slot is free. Until then nothing is written, no entry or slot is given and nothing is marked busy. desc_ready is low from the cycle after beat 0 is taken until space is freed, so beat 1 waits. The descriptor then goes on as in the first row. If the queue is disabled while beat 0 waits, the descriptor is dropped and counted in DESC_ERROR_COUNT. The IOP must not offer such a descriptor, and desc_full and desc_prp_empty tell it when not to.
    * - queue disabled
      - every beat up to desc_last is taken and dropped. DESC_ERROR_COUNT counts the descriptor.
    * - desc_last on beat 0
@@ -456,7 +456,7 @@ Where two requests meet on one address or resource, the outcome is as follows.
    * - Case
      - Outcome
    * - drive read of an SQ entry or PRP slot that the builder is writing
-     - The builder marks the entry and the slot busy from the cycle after it takes beat 0 of the descriptor, before any of their words is written, until their last word is written. A chunk does not read on while an entry that it still needs and has not begun is busy. A chunk that began an entry before it became busy finishes it, unless a builder write to the entry is accepted first, in which case the chunk drops the beats it has read and reads them all again once the entry is written. The completion carries each entry wholly old or wholly new.
+     - The builder marks the entry and the slot busy from the cycle after it takes beat 0 of the descriptor, or after beat 0 stops waiting for space, before any of their words is written, until their last word is written. A chunk does not read on while an entry that it still needs and has not begun is busy. A chunk that began an entry before it became busy finishes it, unless a builder write to the entry is accepted first, in which case the chunk drops the beats it has read and reads them all again once the entry is written. The completion carries each entry wholly old or wholly new.
    * - builder write and drive read in one bank in one cycle
      - The builder's write goes first. The read goes first instead when, at the previous conflict in that bank, it lost and no other read could be granted. The builder never waits two cycles in a row.
    * - chunks of one request
@@ -478,7 +478,7 @@ Where two requests meet on one address or resource, the outcome is as follows.
    * - register write during traffic
      - The new value applies from one core_clk cycle after the write's response is sent at the latest. Traffic before that uses the old value.
    * - queue disable in mid-traffic
-     - Commands already written stay in memory and can be read. Descriptors and CQEs for the queue that arrive after the write are dropped and counted. A descriptor that is in progress when the queue is disabled is completed.
+     - Commands already written stay in memory and can be read. Descriptors and CQEs for the queue that arrive after the write are dropped and counted. A descriptor that is in progress when the queue is disabled is completed, unless its beat 0 still waits for space (see Descriptor outcomes).
    * - descriptor for a full or disabled queue
      - See Descriptor outcomes.
    * - a CQE that names another queue's PRP slot

@@ -296,13 +296,13 @@ The descriptor format, the fields that the builder changes and the outcome of ea
 
 Descriptor beats go into a port register at the pins and are worked on in the next cycle (tail lookup, slot allocation, owner write, BAR base for PRP entry 2), and a word can be offered to the banks from the cycle after that. The builder takes beat 0 at most once every four cycles, a dropped one included. A descriptor of up to four beats is therefore taken at full rate, and longer ones take one cycle a beat. Behind the port register the words wait in the output register and two more entries, so desc_ready stays high while at most three of these four places are taken, and a write that waits for a read stops the descriptor port only when two words are already waiting. The builder can take beat 0 of the next descriptor while the words of the previous command still wait for their banks, so two commands are in flight at most, and a third beat 0 waits until the older command's last word is accepted.
 
-An entry or slot joins the busy set on the edge that works on beat 0, one edge after the beat was taken, and its first word reaches the banks no earlier than that edge, so the member is visible before any write of it. It leaves the busy set after the cycle in which its last word write is accepted. The SQ tail doorbell is requested on that same edge, so a drive that reads after the doorbell reads the new words.
+An entry or slot joins the busy set on the edge that works on beat 0, one edge after the beat was taken or, for a beat that waits for space, on the edge that finds room, and its first word reaches the banks no earlier than that edge, so the member is visible before any write of it. It leaves the busy set after the cycle in which its last word write is accepted. The SQ tail doorbell is requested on that same edge, so a drive that reads after the doorbell reads the new words.
 
-PRP slots are allocated on beat 0 of a descriptor with the list flag set, because the slot number is part of the CID in the first word. Each slot records its owner queue (128 x 4 bits). A slot is freed by a forwarded CQE on its owner's queue whose CID has the list flag set, or by the disable of its owner queue. A CQE on another queue that names the slot leaves it in use and is counted, and so does a CQE that names the slot of a command still in flight. Disabling a queue frees all its slots in one cycle, including one that a command in progress is still filling. Queues disabled by one write are swept one after another, lowest first, and a sweep waits while a beat 0 taken just before the disable is still in the port register, so all are free within 17 cycles of the write. A list descriptor for a queue whose sweep is still pending waits. That command's remaining words are written ahead of any word of a later command that takes the slot, because the builder writes its words in order, so the later list is left intact. The cancelled command advances no tail and rings no doorbell.
+PRP slots are allocated on beat 0 of a descriptor with the list flag set, because the slot number is part of the CID in the first word. Each slot records its owner queue (128 x 4 bits). A slot is freed by a forwarded CQE on its owner's queue whose CID has the list flag set, or by the disable of its owner queue. A CQE on another queue that names the slot leaves it in use and is counted, and so does a CQE that names the slot of a command still in flight. Disabling a queue frees all its slots in one cycle, including one that a command in progress is still filling. Queues disabled by one write are swept one after another, lowest first, and a sweep waits while a beat 0 taken just before the disable is being worked on, but not while a beat 0 waits for space, so all are free within 17 cycles of the write. A list descriptor for a queue whose sweep is still pending waits. That command's remaining words are written ahead of any word of a later command that takes the slot, because the builder writes its words in order, so the later list is left intact. The cancelled command advances no tail and rings no doorbell.
 
-The per-queue reserved tail, which counts commands still in the builder, and the head that the CQ monitor returns give the full flags (a queue holds at most 31 commands). desc_full[q] is high only while queue q is enabled, since a disabled queue takes and drops descriptors. The builder sees QUEUE_ENABLE as it was two cycles before beat 0 is taken. desc_full[q] and desc_prp_empty are registered outputs, from which the IOP keeps credits as an NVMe host does. A descriptor for a full queue, or one that needs a list while the pool is empty, stalls the descriptor stream until space is freed.
+The per-queue reserved tail, which counts commands still in the builder, and the head that the CQ monitor returns give the full flags (a queue holds at most 31 commands). desc_full[q] is high only while queue q is enabled, since a disabled queue takes and drops descriptors. The builder sees QUEUE_ENABLE as it was two cycles before beat 0 is taken. desc_full[q] and desc_prp_empty are registered outputs, from which the IOP keeps credits as an NVMe host does. A descriptor for a full queue, or one that needs a list while the pool is empty, stops in the port register after beat 0 and holds the descriptor stream until space is freed.
 
-desc_ready is a register, because desc_ready cannot depend on desc_data in the same cycle (see Port budgets). It is computed from registered per-queue flags through a 16:1 select on the queue and list fields of the beat on the port. While no queue is full, the pool has a free slot and no disable is being processed, it predicts that any descriptor can be taken and stays high across descriptor boundaries. Otherwise it falls after each descriptor's last beat, and the builder looks at the next beat 0 for one cycle before it takes it. This costs one cycle for each descriptor while a queue is full, which the four-cycle pacing absorbs for descriptors of up to three beats, so a four-beat descriptor then takes five cycles. A beat 0 with desc_last is taken and counted even when its queue is full or the pool is empty.
+desc_ready is a register, because desc_ready cannot depend on desc_data in the same cycle (see Port budgets). Beat 0 is therefore taken whenever the pacing, the word queue and the limit of two commands allow, without a look at its queue, so a full queue or an empty pool costs the other queues no cycle. In the cycle that takes beat 0, a 16:1 select on its queue and list fields picks a registered per-queue flag that tells whether the queue had room in the cycle before, in the enable view that the beat is taken with. If it had, no later event can take that room away before the beat is worked on, so desc_ready stays high for beat 1. If not, desc_ready falls and the beat waits in the port register, where the registered full flag, the pool and a pending sweep of its queue are checked in every cycle. It is worked on in the first cycle that finds room, and desc_ready rises in the next. A waiting beat takes no entry or slot and adds nothing to the busy set. If its queue is seen disabled while it waits, it is dropped and counted instead, because the sweep of that queue may have run already and a slot taken after it would never be freed. A beat 0 with desc_last is dropped and counted without waiting.
 
 Completion queue monitor
 ------------------------
