@@ -15,7 +15,7 @@ MODEL_REPLAYS := \
   read_pipeline:HAZARD_CHECK \
   read_pipeline:DISCARD_DROPPED_LANDINGS \
   read_pipeline:DECODER_STOPS_ON_HOLD \
-  read_pipeline:REST_SPLIT_IN_PLACE:DEPTH=2
+  read_pipeline:ARRIVAL_NEEDS_FREE_ENTRY:DEPTH=2
 
 .PHONY: model model-replay model-tool
 .PRECIOUS: $(MODEL_DIR)/%.c
