@@ -45,8 +45,8 @@ The specification was reviewed before design work by readers who had no part in 
    * - R7
      - One full queue stalls descriptors for all 16 drives for as long as one drive pauses, and a pause of about 1 ms for garbage collection is ordinary.
      - medium
-     - desc_full[15:0] and desc_prp_empty outputs. The IOP keeps credits and does not offer a descriptor for a full queue or a list without a free slot. If it does, the builder stalls the stream until space is freed, as Interface states.
-     - queues run. Drive 5 pauses until desc_full[5] rises, and the other queues keep at least 95% of the descriptor rate that they had just before, under the same traffic. A descriptor for queue 5 then stalls the stream with desc_ready low until drive 5 resumes.
+     - desc_full[15:0] and desc_prp_empty outputs. The IOP keeps credits and does not offer a descriptor for a full queue or a list without a free slot. If it does, the builder takes that descriptor's beat 0 and stalls the stream from the next beat until space is freed, as Interface states.
+     - queues run. Drive 5 pauses until desc_full[5] rises, and the other queues keep their descriptor rate within two per 1,000 cycles of the rate they had just before, under the same traffic. A descriptor for queue 5 then stalls the stream with desc_ready low after its beat 0 until drive 5 resumes.
    * - R8
      - The scan chain rules contradict each other. About 150 cfg_clk flops against 1,200 or more per core_clk chain cannot make a single-clock chain within 10% of the others.
      - medium
