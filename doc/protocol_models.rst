@@ -15,13 +15,13 @@ Two Murphi models check the queue protocol and the read pipeline before the RTL 
      - Result
    * - queue.m
      - 2 queues and drives, SQ of 3 entries, CQ of 2, 2 PRP slots, builder 2 deep, 4 descriptors, 1 disable, 1 stray CQE
-     - 20,997,384
-     - 94 s
-     - no error, 8 covers hit
+     - 22,575,746
+     - 104 s
+     - no error, 9 covers hit
    * - read_pipeline.m
      - tracker of 3 entries, 2 busy-set entries of 3 words in 2 banks, chunks of 1 to 3 beats, 3 reads of up to 6 words, 1 builder command
      - 7,586,244
-     - 152 s
+     - 155 s
      - no error, 8 covers hit
 
 The times were measured on the shared build machine under load from other jobs.
@@ -29,7 +29,7 @@ The times were measured on the shared build machine under load from other jobs.
 Queue protocol model
 --------------------
 
-Every run starts with both queues enabled. The IOP offers descriptors with or without a PRP list for any active queue, also when the queue is full or no slot is free, which stalls the descriptor stream as Interface (section Descriptors) states. The builder holds up to two commands, takes an entry at the tail and the lowest free slot, writes two SQE words and one list word in order, advances the tail and requests the doorbell. A drive fetches SQEs between its head and the doorbell tail, reads the PRP list of a command that has one, completes commands, and posts each CQE with its phase tag and SQ head pointer when its CQ has space. The CQ monitor takes each CQE write, reads the head entry when the queue's pending flag is set, and forwards an entry whose phase matches. On forwarding it sets the SQ head, frees the named slot when the list bit is set and the slot belongs to the queue, and requests the CQ head doorbell. A queue is disabled and enabled again in the order that NVMe gives: the drive deletes its queues, completing the commands that it has fetched, and then the IOP disables the queue, enables it and creates the drive's queues. One drive may post one CQE that names a slot of the other queue.
+Every run starts with both queues enabled. The IOP offers descriptors with or without a PRP list for any active queue, also when the queue is full or no slot is free, which stalls the descriptor stream as Interface (section Descriptors) states. The builder holds up to two commands, takes an entry at the tail and the lowest free slot, writes two SQE words and one list word in order, advances the tail and requests the doorbell. A drive fetches SQEs between its head and the doorbell tail, reads the PRP list of a command that has one, completes commands, and posts each CQE with its phase tag and SQ head pointer when its CQ has space. The CQ monitor takes each CQE write, reads the head entry when the queue's pending flag is set, and forwards an entry whose phase matches. On forwarding it sets the SQ head, frees the named slot when the list bit is set and the slot belongs to the queue, and requests the CQ head doorbell. A queue is disabled and enabled again in the order that NVMe gives: the drive deletes its queues, completing the commands that it has fetched, and then the IOP disables the queue, enables it and creates the drive's queues. The disable frees the queue's slots at once and cancels the commands that the builder holds for it. A cancelled command still writes its words, but it never advances the tail or requests a doorbell, even when the queue is enabled again before it finishes. A CQE does not free a slot that the builder is writing. One drive may post one CQE that names a slot of the other queue.
 
 Messages that a state does not expect are assertions: a read completion for a deleted queue, an SQE completion for a command that is not fetching, and a CQE from a drive whose queue was disabled.
 
@@ -43,7 +43,7 @@ Messages that a state does not expect are assertions: a read completion for a de
    * - data
      - A drive never fetches an SQE that is stale (freed) or torn (not all words written), nor a PRP list that was freed or not yet written. The builder never writes an SQ entry that is still in use.
    * - order
-     - The SQ head never moves past the tail. CQEs are forwarded in queue order, each once, because a forwarded entry's content is undefined afterwards.
+     - The SQ head never moves past the tail. CQEs are forwarded in queue order, each once, because a forwarded entry's content is undefined afterwards. A cancelled command never writes over an SQE or list that a later command has already written.
    * - deadlock
      - The IOP and the drives have a fixed budget of work, so every run ends. A state where no rule is enabled and work is outstanding is an error (rumur --deadlock-detection stuck), and the rule quiet is enabled only when every command has completed and every CQE and doorbell has been delivered.
 
@@ -92,9 +92,9 @@ Each row was a counterexample of a first version of a model or of a rule as firs
    * - queue.m: one command of queue 1 is written (tail 1, head 0) and two more are in the builder. The full check uses the written tail only, so a fourth descriptor takes entry 0, which the drive has not fetched.
      - The full check and desc_full count the commands that the builder holds: a queue is full when its tail plus the commands in flight plus one equals its head.
      - Offer back-to-back descriptors to one queue until desc_full rises, with the drive not fetching, and check that no SQE is overwritten before the drive reads it and that desc_full rises at 31 commands.
-   * - queue.m: queue 1 is disabled while the builder still holds its command, and enabled again before the builder finishes, so the old command is written into the new queue's entry 0. With a list, the disable also frees a slot whose list is still being written.
-     - A disable takes effect only when the builder holds no command of that queue, so the in-progress descriptor completes first and its slot is freed by the disable. An enable then needs no rule of its own.
-     - Disable a queue in the cycle after the builder takes beat 0 of a descriptor with a list for it, enable it again at once, and check that no SQE or list of the old command appears in the new queue or in a slot given to another queue.
+   * - queue.m: queue 1 is disabled while the builder still holds its command, and enabled again before the builder finishes. The in-progress command completes as Interface (section Ordering) first said, so it advances the new queue's tail and its words land in the new queue's entry.
+     - A command that the builder holds when its queue is disabled is cancelled: its words are still written, ahead of every later command, but it never advances the tail or requests a doorbell, even after the queue is enabled again. The disable frees the queue's slots at once. Because the builder writes its commands in order, a cancelled word that lands in a freed slot or entry is overwritten by the slot's next owner before that owner's doorbell.
+     - Disable a queue in the cycle after the builder takes beat 0 of a descriptor with a list for it, and enable it again at once. No doorbell may be sent for the old command, and when the new queue's first command and a command of another queue that gets the freed slot ring their doorbells, their SQE and list must hold only their own words.
    * - queue.m: a command without a list and a list command on one queue, both in the SQ. The first completes with slot field 0, which is the second's slot, and the slot is freed while the second command still has to read its list.
      - A CQE frees a slot only when the CID's list bit is set and the slot belongs to the CQE's queue (Interface, section Ordering), confirmed.
      - Submit a command without a list, then a list command that gets slot 0, on one queue, and complete the first one first. No slot may be freed, and desc_prp_empty must not fall.
@@ -108,7 +108,7 @@ Each row was a counterexample of a first version of a model or of a rule as firs
      - The engine keeps forwarding CQEs and sending CQ head doorbells for a queue until it is disabled, and the IOP disables a queue only after the drive has deleted its queues.
      - Run the queue disable sequence with CQEs of the deleted queue still in the CQ and check that they are forwarded and the head doorbell sent before the disable.
    * - queue.m, intermediate version: the disable freed a queue's idle slots and the builder freed the slot of its command when it finished. A stray CQE from drive 1 had freed drive 1's slot while the builder wrote it, the slot went to queue 0, and the builder's late free then released queue 0's slot.
-     - Settled by the rule that the disable waits for the builder (second row).
+     - A slot is freed only by the disable sweep or by a CQE, never by the builder, and a CQE does not free a slot that the builder is still writing. Under the model's assumption about faulty drives the second part is never needed (the model passes without it), and it guards the case that the model leaves out.
      - Post a CQE naming another queue's slot while that queue is disabled and enabled, and check STRAY_SLOT_COUNT and that the other queue's lists stay intact.
    * - read_pipeline.m: a read of words 1 to 3 splits into chunks on block 0 and block 1. The block 0 chunk is held, the later chunk is marked and still granted in that cycle, and its landing arrives four edges later in the freed entry.
      - A later chunk freed one cycle after a hold can still be granted in that cycle, so its landings must be killed when its entry is freed, not only those of the held chunk.

@@ -8,7 +8,7 @@ MODEL_CFLAGS := -std=gnu11 -O2 -mcx16
 # an item may change sizes too, as CONSTANT=value after a second colon
 MODEL_REPLAYS := \
   queue:FULL_COUNTS_BUILDER \
-  queue:DISABLE_WAITS_FOR_BUILDER \
+  queue:CANCEL_ON_DISABLE \
   queue:RELEASE_NEEDS_LIST_FLAG \
   queue:IOP_TAKES_CQE_WHILE_OFFERING \
   queue:PENDING_CLEARED_BY_READ \

@@ -14,7 +14,7 @@ const
   -- rules that the first version lacked, kept switchable so that its
   -- counterexamples can be replayed
   FULL_COUNTS_BUILDER: true;
-  DISABLE_WAITS_FOR_BUILDER: true;
+  CANCEL_ON_DISABLE: true;
   RELEASE_NEEDS_LIST_FLAG: true;
   IOP_TAKES_CQE_WHILE_OFFERING: true;
   PENDING_CLEARED_BY_READ: true;
@@ -39,9 +39,14 @@ type
     cid: cid_t;
   end;
 
+  -- a command of a queue disabled after its beat 0 is cancelled: its words
+  -- are still written, but it never moves the tail
   command_t: record
     queue: queue_t;
     entry: sq_index_t;
+    cid: cid_t;
+    words: 0..SQE_WORDS;
+    cancelled: boolean;
   end;
 
   cqe_t: record
@@ -126,13 +131,14 @@ var
 
 -- builder state
 
+-- commands that will take the queue's next entries; a cancelled one will not
 function builder_holds(q: queue_t): 0..BUILDER_DEPTH;
 var n: 0..BUILDER_DEPTH;
 begin
   n := 0;
   for i: build_index_t do
     if i < builder_count then
-      if builder[i].queue = q then
+      if builder[i].queue = q & !builder[i].cancelled then
         n := n + 1;
       end;
     end;
@@ -156,8 +162,7 @@ function slot_busy(s: slot_t): boolean;
 begin
   for i: build_index_t do
     if i < builder_count then
-      if sq[builder[i].queue][builder[i].entry].cid.list
-         & sq[builder[i].queue][builder[i].entry].cid.slot = s then
+      if builder[i].cid.list & builder[i].cid.slot = s then
         return true;
       end;
     end;
@@ -264,16 +269,24 @@ ruleset q: queue_t do
     drive[q].state := drive_deleting;
   end;
 
-  -- the disable waits for the builder to finish the queue's commands, so
-  -- that no slot is freed while its list is still being written
   rule "drive finishes deleting and the iop disables the queue"
     drive[q].state = drive_deleting
     & forall c: drive_slot_t do isundefined(drive[q].command[c].stage) end
     & isundefined(read_request[q].kind) & isundefined(cqe_write[q].index)
     & (isundefined(monitor_read.queue) | monitor_read.queue != q)
-    & (!DISABLE_WAITS_FOR_BUILDER | builder_holds(q) = 0)
   ==>
   begin
+    cover "a queue was disabled while the builder held its command" builder_holds(q) > 0;
+    if CANCEL_ON_DISABLE then
+      for i: build_index_t do
+        if i < builder_count then
+          if builder[i].queue = q then
+            builder[i].cancelled := true;
+            undefine sq[q][builder[i].entry];
+          end;
+        end;
+      end;
+    end;
     cover "a queue was disabled with commands in its sq" sq_head[q] != sq_tail[q];
     undefine drive[q];
     drive[q].state := drive_deleted;
@@ -358,29 +371,49 @@ ruleset s: slot_t do
 
     builder[builder_count].queue := q;
     builder[builder_count].entry := e;
+    builder[builder_count].cid := sq[q][e].cid;
+    builder[builder_count].words := 0;
+    builder[builder_count].cancelled := false;
     builder_count := builder_count + 1;
     undefine descriptor;
   end;
 end;
 
+-- a cancelled command's words go into an entry or slot that is free or
+-- taken by a later command, whose own words follow, since the builder
+-- writes its commands in order
 rule "builder writes a word"
   builder_count > 0
 ==>
-var q: queue_t; e: sq_index_t; done: boolean;
+var q: queue_t; e: sq_index_t; s: slot_t; done: boolean;
 begin
   q := builder[0].queue;
   e := builder[0].entry;
-  assert !isundefined(sq[q][e].words) "builder wrote into a queue that was enabled again";
-  if sq[q][e].words < SQE_WORDS then
-    sq[q][e].words := sq[q][e].words + 1;
-    done := sq[q][e].words = SQE_WORDS & !sq[q][e].cid.list;
+  s := builder[0].cid.slot;
+  if builder[0].words < SQE_WORDS then
+    builder[0].words := builder[0].words + 1;
+    if builder[0].cancelled then
+      if !isundefined(sq[q][e].words) then
+        assert sq[q][e].words = 0 "cancelled command wrote over a written sqe";
+      end;
+    else
+      assert !isundefined(sq[q][e].words) "builder wrote into a queue that was enabled again";
+      sq[q][e].words := builder[0].words;
+    end;
+    done := builder[0].words = SQE_WORDS & !builder[0].cid.list;
   else
-    list_written[sq[q][e].cid.slot] := true;
+    if builder[0].cancelled then
+      if !isundefined(list_written[s]) then
+        assert !list_written[s] "cancelled command wrote over a written list";
+      end;
+    else
+      list_written[s] := true;
+    end;
     done := true;
   end;
 
   if done then
-    if enabled[q] then
+    if enabled[q] & !builder[0].cancelled then
       sq_tail[q] := (e + 1) % SQ_SIZE;
       sq_doorbell[q] := sq_tail[q];
     end;
@@ -620,7 +653,7 @@ begin
   cover "the cq phase inverted" head = CQ_SIZE - 1;
   if cq[q][head].cid.list | !RELEASE_NEEDS_LIST_FLAG then
     if !isundefined(slot_owner[s]) then
-      if slot_owner[s] = q then
+      if slot_owner[s] = q & !slot_busy(s) then
         assert !cq[q][head].stray "cqe freed another queue's slot";
         assert slot_users(s) = 0 "slot freed while a command still uses it";
         free_slot(s);
