@@ -29,7 +29,7 @@ The times were measured on the shared build machine under load from other jobs.
 Queue protocol model
 --------------------
 
-Every run starts with both queues enabled. The IOP offers descriptors with or without a PRP list for any active queue, also when the queue is full or no slot is free, which stalls the descriptor stream as Interface (section Descriptors) states. The builder holds up to two commands, takes an entry at the tail and the lowest free slot, writes two SQE words and one list word in order, advances the tail and requests the doorbell. A drive fetches SQEs between its head and the doorbell tail, reads the PRP list of a command that has one, completes commands, and posts each CQE with its phase tag and SQ head pointer when its CQ has space. The CQ monitor takes each CQE write, reads the head entry when the queue's pending flag is set, and forwards an entry whose phase matches. On forwarding it sets the SQ head, frees the named slot when the list bit is set and the slot belongs to the queue, and requests the CQ head doorbell. A queue is disabled and enabled again in the order that NVMe gives: the drive deletes its queues, completing the commands that it has fetched, and then the IOP disables the queue, enables it and creates the drive's queues. The disable frees the queue's slots at once and cancels the commands that the builder holds for it. A cancelled command still writes its words, but it never advances the tail or requests a doorbell, even when the queue is enabled again before it finishes. A CQE does not free a slot that the builder is writing. One drive may post one CQE that names a slot of the other queue.
+Every run starts with both queues enabled. The IOP offers descriptors with or without a PRP list for any active queue, also when the queue is full or no slot is free, which stalls the descriptor stream as Interface (section Descriptors) states. The builder holds up to two commands, takes an entry at the tail and any free slot, writes two SQE words and one list word in order, advances the tail and requests the doorbell. A drive fetches SQEs between its head and the doorbell tail, reads the PRP list of a command that has one, completes commands, and posts each CQE with its phase tag and SQ head pointer when its CQ has space. The CQ monitor takes each CQE write, reads the head entry when the queue's pending flag is set, and forwards an entry whose phase matches. On forwarding it sets the SQ head, frees the named slot when the list bit is set and the slot belongs to the queue, and requests the CQ head doorbell. A queue is disabled and enabled again in the order that NVMe gives: the drive deletes its queues, completing the commands that it has fetched, and then the IOP disables the queue, enables it and creates the drive's queues. The disable frees the queue's slots at once and cancels the commands that the builder holds for it. A cancelled command still writes its words, but it never advances the tail or requests a doorbell, even when the queue is enabled again before it finishes. A CQE does not free a slot that the builder is writing. One drive may post one CQE that names a slot of the other queue.
 
 Messages that a state does not expect are assertions: a read completion for a deleted queue, an SQE completion for a command that is not fetching, and a CQE from a drive whose queue was disabled.
 
@@ -81,7 +81,7 @@ The model leaves out the following. A chunk lies in one busy-set entry of three 
 Findings
 --------
 
-Each row was a counterexample of a first version of a model or of a rule as first written. Each is replayed by ``make model-replay``, and the testbench case shows it at the ports.
+Each row was a counterexample of a first version of a model or of a rule as first written, and the testbench case shows it at the ports. The eight rows whose rule is a switch in the model are replayed by ``make model-replay``, which also turns off the read pipeline's hazard check to show that the torn-entry check catches it. The two rows that came from a first version of the modelled drive or builder are not replayed.
 
 .. list-table::
    :header-rows: 1
