@@ -155,6 +155,15 @@ package nqe_model_pkg;
     bit desc_dropping;
     command_record desc_current;
 
+    // beat 0 waiting in the builder for an entry or a slot
+    bit desc_waiting;
+    bit desc_resuming;
+    bit [255:0] desc_waiting_beat;
+    longint desc_waiting_since;
+    longint desc_room_time;
+    bit enable_write_open;
+    bit [15:0] pending_enable;
+
     // monitor state
     bit [127:0] cq_mem [512];
     int cq_head [16];
@@ -253,6 +262,8 @@ package nqe_model_pkg;
       desc_beat_index = 0;
       desc_dropping = 0;
       desc_current = null;
+      desc_waiting = 0;
+      enable_write_open = 0;
       foreach (cq_mem[i]) cq_mem[i] = 0;
       outstanding.delete();
     endfunction
@@ -383,6 +394,8 @@ package nqe_model_pkg;
           end
       endcase
       write_open = 1;
+      enable_write_open = address == 'h008;
+      pending_enable = apply_strobe({16'h0, queue_enable}, value, strobe);
       if (pending_bar_base != bar_base) begin
         bar_base_span span = new();
         span.value = pending_bar_base;
@@ -419,6 +432,7 @@ package nqe_model_pkg;
       int q;
       address[1:0] = 0;
       write_open = 0;
+      enable_write_open = 0;
       if (write_response(address) != 2'b00) return;
       case (address)
         'h008: begin
@@ -1050,8 +1064,37 @@ package nqe_model_pkg;
 
     // descriptors
 
+    // queue of the waiting beat 0, or -1 when it can go on or be dropped
+    function int waiting_without_room();
+      int q = desc_waiting_beat[19:16];
+      if (!desc_waiting || !queue_enable[q] || enable_write_open) return -1;
+      if (queue_full_settled(q) || (desc_waiting_beat[20] && slots_free_settled() <= 0)) return q;
+      return -1;
+    endfunction
+
+    // The builder cannot see room before the model does, so the first cycle with room bounds the
+    // start of the waiting descriptor's writes from below.
+    function void desc_wait_step(longint t);
+      if (desc_waiting && desc_room_time == NEVER && waiting_without_room() < 0) desc_room_time = t;
+    endfunction
+
     function void descriptor_beat(longint t, bit [255:0] data, bit last);
       int q;
+      if (desc_beat_index == 1 && desc_waiting) begin
+        // beat 1 is taken only once beat 0 has stopped waiting, so the checks for room apply now
+        desc_waiting = 0;
+        desc_beat_index = 0;
+        q = desc_waiting_beat[19:16];
+        if (!queue_enable[q] || (enable_write_open && !pending_enable[q])) begin
+          desc_dropping = 1;
+          desc_current = null;
+          desc_beat_index = 1;
+        end else begin
+          desc_resuming = 1;
+          descriptor_beat(desc_room_time == NEVER ? t : desc_room_time, desc_waiting_beat, 0);
+          desc_resuming = 0;
+        end
+      end
       if (desc_beat_index == 0) begin
         q = data[19:16];
         desc_dropping = 0;
@@ -1062,6 +1105,14 @@ package nqe_model_pkg;
         end
         if (!queue_enable[q]) begin
           desc_dropping = 1;
+          desc_beat_index = 1;
+          return;
+        end
+        if (!desc_resuming && (queue_full_settled(q) || (data[20] && slots_free_settled() <= 0))) begin
+          desc_waiting = 1;
+          desc_waiting_beat = data;
+          desc_waiting_since = t;
+          desc_room_time = NEVER;
           desc_beat_index = 1;
           return;
         end
