@@ -165,6 +165,7 @@ module automatic nqe_tb;
   bit s_rq_valid;
   bit s_rq_fire;
   bit s_desc_fire;
+  bit s_desc_ready;
   bit s_cqe_valid;
   bit s_cqe_fire;
   bit s_aw_fire;
@@ -373,7 +374,13 @@ module automatic nqe_tb;
     s_rq_valid = pcie_rq_tvalid === 1'b1;
     s_rq_fire = s_rq_valid && pcie_rq_tready;
     s_rq_data = pcie_rq_tdata;
-    s_desc_fire = desc_valid && desc_ready === 1'b1;
+    s_desc_ready = desc_ready === 1'b1;
+    s_desc_fire = desc_valid && s_desc_ready;
+
+    // a beat 0 without room holds desc_ready low from the next cycle on, with or without desc_valid
+    if (core_armed && !core_gated() && s_desc_ready && model.waiting_without_room() >= 0)
+      report_error($sformatf("desc: desc_ready high while beat 0 for queue %0d has waited since %0d with no room",
+                             model.waiting_without_room(), model.desc_waiting_since));
     if (!desc_valid) desc_idle_cycles++;
     else if (!s_desc_fire) desc_wait_cycles++;
     s_cqe_valid = cqe_valid === 1'b1;
@@ -697,6 +704,9 @@ module automatic nqe_tb;
   function void check_descriptor_progress();
     descriptor d = desc_current;
     bit room = 1;
+    int waiting_queue;
+    model.desc_wait_step(cycle);
+    waiting_queue = model.waiting_without_room();
     if (!(desc_valid && d != null) || s_desc_fire) begin
       desc_room_wait = 0;
       return;
@@ -710,6 +720,7 @@ module automatic nqe_tb;
         room = 0;
       if (!pcie_cq_tready && model.queue_enable[q]) room = 0;
     end
+    if (d.sent == 1 && waiting_queue >= 0) room = 0;
     if (!room) begin
       desc_room_wait = 0;
       return;
@@ -726,7 +737,8 @@ module automatic nqe_tb;
     bit prp_now = model.slots_free() <= 0;
     for (int q = 0; q < 16; q++) begin
       bit full_now = model.queue_enable[q] && model.queue_full(q);
-      if (full_now != full_model_last[q] || model.queue_full(q) != model.queue_full_settled(q)) begin
+      // an enable write may apply before its response
+      if (full_now != full_model_last[q] || model.queue_full(q) != model.queue_full_settled(q) || model.enable_write_open) begin
         full_model_last[q] = full_now;
         full_model_change[q] = cycle;
       end
@@ -1261,6 +1273,7 @@ module automatic nqe_tb;
     s_rq_fire = 0;
     rq_present_time = 0;
     s_desc_fire = 0;
+    s_desc_ready = 0;
     s_cqe_valid = 0;
     s_cqe_fire = 0;
     s_aw_fire = 0;

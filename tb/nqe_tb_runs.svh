@@ -608,19 +608,19 @@
     if (rate < rate_before - 2)
       report_error($sformatf("queues: %0d descriptors per 1000 cycles while queue 5 is full, %0d before", rate, rate_before));
 
-    // descriptor for the full queue stalls until drive 5 frees an entry
+    // descriptor for the full queue waits after beat 0 until drive 5 frees an entry
     iop.automatic_mode = 0;
     wait_descriptors_out();
     d = make_descriptor(rng, 5, 1, 2, iop.tag_next[5]);
     iop.scripted.push_back(d);
     wait_cycles(300);
-    if (d.sent != 0) report_error("queues: descriptor for full queue 5 was taken");
-    if (desc_ready !== 1'b0) report_error("queues: desc_ready high while beat 0 is for a full queue");
+    if (d.sent != 1) report_error($sformatf("queues: descriptor for full queue 5 sent %0d beats, expected beat 0 alone", d.sent));
+    if (desc_ready !== 1'b0) report_error("queues: desc_ready high while beat 0 for a full queue waits");
     iop.taken(d);
     drive[5].paused = 0;
     start = cycle;
-    while (d.sent == 0 && cycle - start < 2000) @(tick);
-    if (d.sent == 0) report_error("queues: descriptor for queue 5 still stalled after drive 5 resumed");
+    while (d.sent <= 1 && cycle - start < 2000) @(tick);
+    if (d.sent <= 1) report_error("queues: descriptor for queue 5 still stalled after drive 5 resumed");
     wait_descriptors_out();
 
     // queue 3 disabled and enabled in traffic
@@ -719,18 +719,25 @@
     wait_cycles(300);
     $display("slots: model free %0d settled %0d unbound %0d, desc_prp_empty %0d", model.slots_free(), model.slots_free_settled(),
              model.unbound.size(), s_desc_prp_empty);
-    if (d.sent != 0) report_error("slots: list descriptor taken with no free slot");
+    if (d.sent != 1) report_error($sformatf("slots: list descriptor sent %0d beats with no free slot, expected beat 0 alone", d.sent));
     if (drive[2].find_fetched(1) < 0) report_error("slots: drive 2 holds no command with a list");
     else send_packet(drive[2].complete_fetched(drive[2].find_fetched(1)));
     start = cycle;
-    while (d.sent == 0 && cycle - start < 1000) @(tick);
-    if (d.sent == 0) report_error("slots: list descriptor still stalled after a slot was freed");
-    drive[6].hold_completions = 0;
+    while (d.sent <= 1 && cycle - start < 1000) @(tick);
+    if (d.sent <= 1) report_error("slots: list descriptor still stalled after a slot was freed");
     wait_descriptors_out();
     settle();
 
-    // disabling queue 4 gives its slots back
+    // list descriptor for queue 4 waits for a slot, then disabling queue 4 drops it and gives its slots back
+    if (!s_desc_prp_empty) report_error("slots: pool not empty again after queue 6 took the freed slot");
+    d = make_descriptor(rng, 4, 1, 2, iop.tag_next[4]);
+    iop.scripted.push_back(d);
+    wait_cycles(100);
+    if (d.sent != 1) report_error($sformatf("slots: queue 4 list descriptor sent %0d beats with no free slot", d.sent));
     enable_queues(16'hFFEF);
+    start = cycle;
+    while (d.sent < d.beats.size() && cycle - start < 200) @(tick);
+    if (d.sent < d.beats.size()) report_error("slots: waiting descriptor for disabled queue 4 was not taken and dropped");
     wait_cycles(60);
     if (s_desc_prp_empty) report_error("slots: disabling queue 4 freed no slot");
     iop.allowed[4] = 0;
