@@ -13,7 +13,7 @@ ci:
 	grep -E '^SIGNOFF' $(CI_OUT)/function.log || true; \
 	step stack $(MAKE) stack; \
 	step synth $(MAKE) synth; \
-	step gpl $(MAKE) gpl; \
+	step gpl $(MAKE) gpl GPL_TIMING=0; \
 	step early signoff run signoff/nqe.toml --early $(NQE_BUILD)/3_gpl.odb -j $(THREADS) --out $(CI_OUT)/early; \
 	grep -E '^SIGNOFF' $(CI_OUT)/early.log || true; \
 	step floorplan-check $(MAKE) check-floorplan; \
