@@ -5,7 +5,7 @@ The placement flow (flow/floorplan.tcl, flow/global_place.tcl, flow/place.tcl) p
 
 place-1 (RTL at 91de2d1) ended at -217 ps. Repair had been run with test_mode free, so the timer saw the reset synchronizers' bypass mux in both states and repaired paths that only exist in scan. Holding test_mode at 0 during repair, as in func mode, took the same design to -1 ps.
 
-place-2 (RTL at the tracker count fix, depth 14) gave a core of 317.95 x 212.22 um at 45.9% starting utilization and 49% after repair::
+place-2 (depth 14, netlist synthesized from the working tree at 1c099f2 while the builder change of 739a216 was being made, 72,456 instances) gave a core of 317.95 x 212.22 um at 45.9% starting utilization and 49% after repair::
 
     busy_index[7]$_SDFFE_PP0P_/QN  entry_granted[35]$_DFFE_PP_/D   -1.0
     busy_index[7]$_SDFFE_PP0P_/QN  slot_age[191]$_SDFFCE_PN0P_/D    -0.2
@@ -32,4 +32,4 @@ The trial clock tree on place-2 does not fit the budget yet:
      - 202
      - 350, 80
 
-The latest core_clk leaves are the builder's write data flops at the channel mouths, and the earliest are the SRAM clock pins. The clock-gate enable paths then fail by up to -330 ps, because a gate's clock pin sits earlier in the tree than the flops that drive its enable (build_wr_bank to u_builder.u_gate_skid). Both are open for the clock stage, which must place the trunk and the gate stages by design rather than by the stock tree builder. Global routing, hold repair and detailed routing were not run on this design yet.
+The latest core_clk leaves are the builder's write data flops at the channel mouths, and the earliest are the SRAM clock pins. The clock-gate enable paths then fail by up to -330 ps, because a gate's clock pin sits earlier in the tree than the flops that drive its enable (build_wr_bank to u_builder.u_gate_skid). Both are open for the clock stage, which must place the trunk and the gate stages by design rather than by the stock tree builder. Global routing of the placement (without the tree) gave no overflow, with M2 to M7 used at 28%, 27%, 30%, 11%, 21% and 1.6%, and the heat over the tracker north of the centre channels. Hold repair and detailed routing were not run on this design yet.

@@ -27,7 +27,7 @@ The first synthesis of the full RTL (flow/synth.tcl, flat, LVT with SLVT where A
 
 Each tracker entry costs about 3,300 instances (1,024 buffer flops, its share of the 4 x DEPTH : 1 buffer read, and its header and flags), so no depth in the accepted range of 14 to 24 comes near the planned 50,000. Depth 14, the floor from the read-path derivation, comes nearest and was chosen (commit 33a6a9f). The planned figure of about 50,000 remains an estimate that the design misses by about 45%. The buffer alone is 14,336 flops at depth 14, and the remaining cells serve the read path's muxes, the six macro write registers (1,536 flops) and the doorbell addresses (992 flops), none of which can be removed without cutting function.
 
-After the builder's descriptor port register and the later RTL changes, depth 14 gives 72,456 instances (68,267 without buffers and ties), 23,495 flip-flops and 11,434 um2 of cells (build/nqe/synth_summary.txt, RTL at 739a216 with the tracker count fix pending).
+At commit 234e266 (builder port register and beat-0 wait, tracker count fix), depth 14 gives 72,565 instances (68,353 without buffers and ties), 23,494 flip-flops, 126 clock gates, 11,434 um2 of cells and 9.0% SLVT (build/nqe/synth_summary.txt).
 
 Unplaced slack at the first synthesis showed one RTL path. desc_data[16] reached the builder's tail and owner logic with -17 to -39 ps, because the 550 ps port budget leaves about 420 ps. The builder now takes every desc\_ input into a register at the pins.
 

@@ -47,12 +47,12 @@ Every run that decided something is listed here, failed ones too. Figures are fr
      - \-
      - `first placements <2026-12-24-placement.rst>`_
    * - place-2
-     - 234e266
-     - trial clock tree
+     - 1c099f2 (builder of 739a216 in progress)
+     - trial clock tree, global route of the placement
      - \-1.0 (placed), -330 (tree)
      - \-1.2 (placed), -17,906 (tree)
      - \-
-     - \-
+     - 0
      - \-
      - 33,289 with macros, 49%
      - `first placements <2026-12-24-placement.rst>`_

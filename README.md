@@ -4,7 +4,7 @@ nqe is the NVMe initiator queue engine of a switch-attached storage HBA. It hold
 
 ![Placement of nqe](doc/images/nqe_place.png)
 
-Placement at commit 234e266 (run place-2): the macro band in facing pairs (CQ, SQ0/SQ1, SQ2/SQ3, PRP0/PRP1), PCIe pins on the north edge, descriptor and CQE pins on the south edge, AXI4-Lite on the east edge.
+Placement of run place-2 (RTL of commit 1c099f2 with the builder change of 739a216 in progress): the macro band in facing pairs (CQ, SQ0/SQ1, SQ2/SQ3, PRP0/PRP1), PCIe pins on the north edge, descriptor and CQE pins on the south edge, AXI4-Lite on the east edge.
 
 **Status: not signed off.** The design is placed at 1.0 GHz with scan and a trial clock tree. Routing, GDS and a whole sign-off run have not been done yet, and RTL freeze has not been declared.
 
@@ -12,22 +12,22 @@ Placement at commit 234e266 (run place-2): the macro band in facing pairs (CQ, S
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
-| core_clk setup, SS, func, placed | 0 ps slack | -1.0 ps (ideal clocks) | place-2, commit 234e266 |
+| core_clk setup, SS, func, placed | 0 ps slack | -1.0 ps (ideal clocks) | place-2 |
 | core_clk setup after the trial tree | 0 ps slack | -330 ps (clock-gate enables) | place-2 |
 | hold, SS and FF | 0 ps slack | not measured | |
 | clock insertion, core_clk | 350 ps | 476 to 678 ps (trial tree) | place-2 |
 | clock skew, core_clk | 80 ps | 202 ps (trial tree) | place-2 |
 | clock insertion and skew, cfg_clk | 350 ps, 80 ps | 349 to 419 ps, 70 ps | place-2 |
-| SLVT share of cells | 28% | 9.4% at synthesis | synth, depth 14 |
+| SLVT share of cells | 28% | 9.0% at synthesis | synthesis at 234e266 |
 | static IR drop per rail | 3% | not measured | |
 | completion beats per 1,000 cycles | 1000 | 1000 | bench, workload run |
 | SQEs per 1,000 cycles | 250 | 250 | bench, workload run |
 | completion beats per 1,000 cycles, half the tracker held | 1000 | 1000 | bench, hazard run |
 | read latency | 8 cycles | 7 cycles | bench, latency run |
-| size | about 50,000 cells | 72,456 cells at TRACKER_DEPTH 14 | synthesis |
+| size | about 50,000 cells | 72,565 cells at TRACKER_DEPTH 14 | synthesis at 234e266 |
 | outline | 1.5:1 at 46% | 317.95 x 212.22 um core, 45.9% | floorplan |
 
-Bench figures are from `make bench` at the commit of this README. Placement figures name their run in runs/index.rst.
+Bench figures are from `make bench` at commit 8a4a999 (seed 1; hazard, queues and slots also with seeds 2 to 4). Placement figures name their run in runs/index.rst.
 
 ## What is closed and what is open
 
