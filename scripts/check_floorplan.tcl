@@ -360,25 +360,30 @@ if {"scan" in $checks} {
       continue
     }
     incr scan_total
-    set net [[$inst findITerm SE] getNet]
-    while {$net ne "NULL" && $net ne $scan_en} {
-      set driver NULL
-      foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-          set driver [$iterm getInst]
+    set start [[$inst findITerm SE] getNet]
+    if {![info exists se_reached($start)]} {
+      set net $start
+      while {$net ne "NULL" && $net ne $scan_en} {
+        set driver NULL
+        foreach iterm [$net getITerms] {
+          if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+            break
+          }
+        }
+        if {$driver eq "NULL" || [cell_kind $driver] ne "repeater"} {
+          set net NULL
+          break
+        }
+        foreach iterm [$driver getITerms] {
+          if {[$iterm isInputSignal]} {
+            set net [$iterm getNet]
+          }
         }
       }
-      if {$driver eq "NULL" || [cell_kind $driver] ne "repeater"} {
-        set net NULL
-        break
-      }
-      foreach iterm [$driver getITerms] {
-        if {[$iterm isInputSignal]} {
-          set net [$iterm getNet]
-        }
-      }
+      set se_reached($start) [expr {$net ne "NULL"}]
     }
-    if {$net eq "NULL"} {
+    if {!$se_reached($start)} {
       incr se_loose
     }
   }
