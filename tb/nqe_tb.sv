@@ -816,7 +816,7 @@ module automatic nqe_tb;
     if (desc_current != null)
       if (desc_current.sent > 0) desc_current = null;
     if (axil_write_op != null)
-      if (axil_write_op.address_done && axil_write_op.data_done && axil_core_reset_hit_write < 0)
+      if ((axil_write_op.address_done || axil_write_op.data_done) && axil_core_reset_hit_write < 0)
         axil_core_reset_hit_write = cycle;
     if (axil_read_op != null)
       if (axil_read_op.address_done && axil_core_reset_hit_read < 0)

@@ -813,6 +813,24 @@
     check_counters("core reset");
     axil_expect('h008, 32'h1, "first access after core reset");
 
+    // core reset after one half of a write, then a whole write
+    for (int half = 0; half < 2; half++) begin
+      axil_op op = new(1, 'h014, 32'h0000_0050 + half, 4'hF);
+      op.data_delay = half == 0 ? 40 : -40;
+      axil_queue.push_back(op);
+      while (!(op.address_done || op.data_done)) @(tick);
+      core_reset_pulse();
+      while (op.status == AXIL_WAITING) @(tick);
+      if (op.response != 2'b10)
+        report_error($sformatf("core reset: a write with only its %s taken answered %0d, expected SLVERR",
+                               half == 0 ? "address" : "data", op.response));
+      wait_sweep();
+      axil_expect('h014, 0, "core reset: half a write reaches no register");
+      axil_write('h014, 32'h0000_00A0 + half);
+      axil_expect('h014, 32'h0000_00A0 + half, "core reset: the whole write after half a write");
+      axil_expect('h008, 0, "core reset: QUEUE_ENABLE after half a write");
+    end
+
     // longer core reset with everything busy
     restart_traffic();
     wait_cycles(1200);
@@ -961,6 +979,8 @@
     return p;
   endfunction
 
+  bit stream_on = 0;
+
   // cases where requests meet on one entry, slot or queue
   task automatic run_findings();
     bit [127:0] first;
@@ -1065,6 +1085,58 @@
                                  k, p.returned[k]));
     end
 
+    // clearing on enable of queues 8 to 15, with CQE writes to queue 7 in flight
+    enable_queues(16'hFFFF);
+    for (int q = 7; q < 16; q++) iop.allowed[q] = 0;
+    begin
+      cq_packet last;
+      for (int q = 8; q < 16; q++)
+        for (int e = 1; e < 32; e++) begin
+          last = cqe_write(q, e, {15'h0, 1'b1, 16'h0, 16'(q), 16'h0, 32'hDEAD_0000 + 32'(e), 32'(q)});
+          send_packet(last);
+        end
+      wait_packet_sent(last);
+      wait_cycles(60);
+    end
+    for (int q = 8; q < 16; q++)
+      if (model.cq_head[q] != 0) report_error($sformatf("findings: queue %0d forwarded %0d CQEs without entry 0", q, model.cq_head[q]));
+    enable_queues(16'h00FF);
+    iop.allowed[7] = 0;
+    stream_on = 1;
+    fork
+      while (stream_on) begin
+        bit [31:0] dwords [$];
+        cq_packet p;
+        for (int e = 8; e < 16; e++) begin
+          bit [127:0] value = {15'h0, 1'b0, 16'h0, 16'h7, 16'h0, 64'(e)};
+          for (int w = 0; w < 4; w++) dwords.push_back(value[32 * w +: 32]);
+        end
+        p = script_write(TYPE_MEM_WRITE, 'h3000 + 7 * 128 + 8 * 4, 32, dwords);
+        send_packet(p);
+        wait_packet_sent(p);
+      end
+    join_none
+    wait_cycles(40);
+    axil_write('h008, 32'h0000_FFFF);
+    for (int q = 8; q < 16; q++) begin
+      drive[q].restart();
+      iop.reset_queue(q);
+    end
+    wait_clearing();
+    stream_on = 0;
+    wait_cycles(40);
+    for (int q = 8; q < 16; q++)
+      for (int e = 0; e < 32; e++) begin
+        cq_packet p = cqe_write(q, e, {15'h0, 1'b1, 16'h0, 16'(q), 16'h0, 32'hF00D_0000 + 32'(e), 32'(q)});
+        send_packet(p);
+        wait_packet_sent(p);
+        wait_cycles(12);
+        if (model.cq_head[q] != (e + 1) % 32 || model.cq_phase[q] != (e == 31 ? 0 : 1)) begin
+          report_error($sformatf("findings: queue %0d shows head %0d after entry %0d was written since its enable", q,
+                                 model.cq_head[q], e));
+          break;
+        end
+      end
     enable_queues(16'h00FF);
     iop.allowed[7] = 0;
     iop.list_percent = 50;
