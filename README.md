@@ -24,6 +24,7 @@ Placement of run place-2 (RTL of commit 1c099f2 with the builder change of 739a2
 | SQEs per 1,000 cycles | 250 | 250 | bench, workload run |
 | completion beats per 1,000 cycles, half the tracker held | 1000 | 1000 | bench, hazard run |
 | read latency | 8 cycles | 7 cycles | bench, latency run |
+| mutants caught | 85% of 30, 70% of 20 in control | 26 of 30, 17 of 20 | sign-off mutants at 074bd74 |
 | size | about 50,000 cells | 72,565 cells at TRACKER_DEPTH 14 | synthesis at 234e266 |
 | outline | 1.5:1 at 46% | 317.95 x 212.22 um core, 45.9% | floorplan |
 
@@ -37,7 +38,7 @@ Open:
 - The size is about 45% over the planned 50,000 cells at the smallest accepted tracker depth (runs/2026-12-24-synthesis.rst).
 - The trial clock tree misses the 350 ps insertion and 80 ps skew limits, and the clock-gate enable paths fail after it.
 - Routing, GDS, hold repair, IR drop, the four-state reset simulation, the scan shift simulation, the clock and Vt scripts, and a whole sign-off run in both modes.
-- Coverage is not yet in CI.
+- Coverage is not yet in CI. Seven mutants survive the bench: the read arbitration's slot pick and bank order (read_responder lines 194 and 242), the completion start rule's age check (cpl_gen line 96), the builder's slot record for its second command (builder line 518), a write's response data (regs line 314), the CQE output gate's enable in reset (cq_monitor line 56) and a slot gate's clock. The bench's AXI4-Lite master also never has two transfers waiting at once.
 - The locked limits plan 100,000 cells, twice the specification's estimate. It is listed in signoff/pending.
 
 ## Using it
