@@ -1,8 +1,8 @@
 source [file join [file dirname [info script]] views.tcl]
 
 # Timing repair on the routed database with its own extracted parasitics.
-# Only new, resized and moved cells get new wires, and the router then mends
-# the nets that they touch.
+# Only the nets of new, resized and moved cells get a new global route; the
+# detailed route then follows the guides of every net.
 set ::clock_tree_built 1
 open_stage 5_route
 free_scan_enable
@@ -96,6 +96,20 @@ foreach net [dict values $touched] {
   }
 }
 global_route -end_incremental
+
+# A detailed route over the unchanged nets' wires did not converge (run eco-4:
+# 5,355,452 violations after the first pass, against 67,548 in a full route).
+# Every signal wire is therefore removed, and the router works from the kept
+# global-route guides, which hold the unchanged nets to the paths that they
+# had when the repair was judged on their extraction.
+set unrouted 0
+foreach net [[ord::get_db_block] getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr unrouted
+  }
+}
+puts "$unrouted nets unrouted, their guides kept"
 
 report_step "filler"
 set fillers {}
