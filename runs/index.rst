@@ -186,3 +186,23 @@ Every run that decided something is listed here, failed ones too. Figures are fr
      - 0 (router)
      - \-
      - `third routed design <2026-12-25-route-3.rst>`_
+   * - route-4
+     - 739a216 (flow 492243a)
+     - ``make signoff`` from a clean checkout, end to end in one go, with the ECO routed from the kept global-route guides; SIGNOFF OPEN
+     - \-64.1
+     - \-7,678
+     - \-2.0 (FF)
+     - 0
+     - 0 (router and deck)
+     - 34,836 um2, 51.6% with macros
+     - `fourth routed design <2026-12-25-route-4.rst>`_
+   * - tree-4, 4a to 4d
+     - 739a216 (flow 492243a)
+     - clock stage and global route trials on route-2's placement: two repeaters on every region hop without the detour rule (4a, 4b), SRAM pin buffers on the hop (4c, stopped), midway repeaters kept out of the macro band (4d)
+     - \-129.4 (baseline), -134.1 (4a), -90.0 (4b), -156.9 (4d), at global route
+     - \-
+     - \-
+     - 0
+     - \-
+     - \-
+     - `clock tree trials on route-3's placement <2026-12-25-tree-4.rst>`_
