@@ -92,7 +92,7 @@ Tools: the `signoff` command (the project's sign-off), OpenROAD, Yosys with read
 
 ## Release 1.0
 
-Release 1.0 is the design of commit 492243a (RTL of commit 739a216), as route-4 built it. The commits after it add route-4's records, pictures and pending figures and change nothing that the flow reads. Its hand-off set is the one above, rebuilt from a clean checkout by `make signoff` and `make handoff`. The block is not signed off (SIGNOFF OPEN), so `signoff run --release` was not run. Known limitations:
+Release 1.0 is the design of commit 492243a (RTL of commit 739a216), as route-4 built it. The commits after it add route-4's records and pictures and its figures in the pending rows' reasons, and change no file of the design or the flow. Its hand-off set is the one above, rebuilt from a clean checkout by `make signoff` and `make handoff`. The block is not signed off (SIGNOFF OPEN), so `signoff run --release` was not run. Known limitations:
 
 - setup misses by 64.1 ps at SS in the tracker's age update, so the block is not guaranteed to run at 1.0 GHz at the slow corner;
 - hold misses by 2.0 ps at FF on two AXI4-Lite read data registers, and eight pins exceed their slew limit at SS;
