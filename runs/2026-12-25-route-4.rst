@@ -126,3 +126,26 @@ Every miss has its row in signoff/pending, and the rows now give route-4's figur
      - 51.6%
 
 The own checks in the same make signoff run passed for the Vt mix (8.9% SLVT), utilization, the stack layers and regeneration, the abstract, the scan shift simulation and the four-state reset simulation, and failed for the clock tree (insertion at SS, skew at every corner). The bad-input cases of the own checks, the scan shift and reset cases included, all failed as they must. make signoff therefore ended with 5 steps passed and 1 failed (the own checks), at 19:59, four hours after it started. ``make handoff`` and ``make check-handoff`` then ran in the same checkout: the stack layer, stack regeneration, abstract and manifest checks passed, and the Liberty check failed on desc_ready's cfg_clk arc (7.8 ps at SS, 9.4 ps at FF, against 5 ps). Its bad-input case failed on the raised descriptor setup arc, as it must.
+
+A second round
+--------------
+
+The ECO stage was run once more on route-4's ECO database (run eco-6, flow of commit 492243a from a copy, 8 threads on CPUs 0 to 7, beside the sign-off run's last steps). Its repair on the new extraction resized 53 cells (35 to a faster threshold voltage), put in 35 hold buffers and 2 slew buffers, and changed 318 nets. The detailed route from the kept guides ended clean after 59 minutes, and the extraction gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, flow report on extraction
+     - Route-4
+     - eco-6
+   * - setup at SS
+     - \-64.1 ps, TNS -7,678 ps
+     - \-50.2 ps, TNS -4,955 ps
+   * - worst hold at FF, func mode
+     - \-2.0 ps (sign-off)
+     - \+1.6 ps (desc_data[121])
+   * - worst slew at SS
+     - 0.397 ns at _113164_/C
+     - 0.398 ns at _113164_/C
+
+A second round therefore gains another 14 ps of setup and mends hold, but not slew. Each repair in the ECO stage reports EST-0027 (no estimated parasitics, wire load models used), so the nets that it buffers are judged without their wire, and _113164_/C, driven through 0.4 ns of slew by a BUFx2 (place14114), was not repaired in either round. This was not examined further. eco-6 had no sign-off run, and its database is not the release's.

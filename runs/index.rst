@@ -206,3 +206,13 @@ Every run that decided something is listed here, failed ones too. Figures are fr
      - \-
      - \-
      - `clock tree trials on route-3's placement <2026-12-25-tree-4.rst>`_
+   * - eco-6
+     - 739a216 (flow 492243a)
+     - a second round of the ECO stage on route-4's ECO database (53 resized, 35 hold buffers, 318 nets), routed from the kept guides; no sign-off run
+     - \-50.2
+     - \-4,955
+     - \+1.6 (FF)
+     - \-
+     - 0 (router)
+     - \-
+     - `fourth routed design <2026-12-25-route-4.rst>`_

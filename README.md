@@ -44,7 +44,7 @@ The sign-off and bench figures are from route-4's sign-off run (runs/signoff.csv
 Closed: the specification, interface and design review (doc/), the protocol models (`make model`), the RTL at TRACKER_DEPTH 14, the testbench of twelve runs with its reference model and overlapping AXI4-Lite traffic, coverage and mutants in CI, proofs that the four surviving mutants cannot be seen in functional mode (`make mutant-proofs`), the derived stack and its checks, synthesis with each register's own name, the frozen outline, power grid, scan with chains ordered by clock leaf, placement on a wire estimate fitted to extraction, the clock tree, routing, the ECO stage, GDS, and the hand-off set (`make handoff`). Route-4's whole sign-off run passed rtl, structure, static IR drop with the bump feed points, equivalence, crossings, gate-level simulation, coverage, mutants, size, placement, macros, grid, routing, power, DRC, LVS, the SDC, constraint and exception checks, corners, parasitics and the throughput goals. On route-4's hand-off set the stack layer, stack regeneration, abstract and manifest checks pass.
 
 Open, each in signoff/pending:
-- Setup misses by 64.1 ps at SS, from u_builder.build_wr_bank into the tracker's age registers (238 endpoints). The launching flop sees the clock 55 ps after the capturing one, and the 934 ps of logic between them is already sized. The ECO stage's sizing met the path on the routed extraction (+0.053 ps), and its detailed route from the kept global-route guides gave 64 ps back (a full reroute of the same repair gave back 119 ps in run eco-5). A second repair round, a tree that balances its regions, and per-entry match flags in the RTL remain (runs/2026-12-25-grant-path.rst).
+- Setup misses by 64.1 ps at SS, from u_builder.build_wr_bank into the tracker's age registers (238 endpoints). The launching flop sees the clock 55 ps after the capturing one, and the 934 ps of logic between them is already sized. The ECO stage's sizing met the path on the routed extraction (+0.053 ps), and its detailed route from the kept global-route guides gave 64 ps back (a full reroute of the same repair gave back 119 ps in run eco-5). A second round of the ECO stage on route-4's ECO database reached -50.2 ps and mended hold (run eco-6, without a sign-off run). A tree that balances its regions and per-entry match flags in the RTL remain (runs/2026-12-25-grant-path.rst).
 - Hold misses by 2.0 ps at FF on two AXI4-Lite read data registers, which the ECO stage had repaired to a 5 ps margin before its route.
 - Eight pins exceed their slew limit at SS (up to 0.397 ns against 0.32 ns), three at TT and FF, left by the ECO stage's route after its repair_design had mended them on the extraction before it.
 - Two port registers of u_read_responder.g_bank[4] see core_clk 65.9 ps before the mean arrival at SS, against 50 ps, in the region that the tree clocks earliest.
