@@ -2,9 +2,12 @@ source [file join [file dirname [info script]] views.tcl]
 
 # Timing repair on the routed database with its own extracted parasitics.
 # Only the nets of new, resized and moved cells get a new global route; the
-# detailed route then follows the guides of every net.
+# detailed route then follows the guides of every net. make runs the stage
+# twice, the second time on the extraction of the first round's wires.
 set ::clock_tree_built 1
-open_stage 5_route
+set from [expr {[info exists ::env(ECO_FROM)] ? $::env(ECO_FROM) : "5_route"}]
+set to [expr {[info exists ::env(ECO_TO)] ? $::env(ECO_TO) : "5_eco"}]
+open_stage $from
 free_scan_enable
 set_layers
 
@@ -18,8 +21,8 @@ proc extract_and_read {name} {
 
 report_step "extraction"
 define_process_corner -ext_model_index 0 rcx
-extract_and_read 5_route
-report_timing 5_route
+extract_and_read $from
+report_timing $from
 
 # where every cell stands and what every net joins, to find what repair changes
 proc net_pins {net} {
@@ -37,10 +40,138 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 
+# Placement left output buffers up to 130 um inside the core, and the wire
+# between such a buffer and its pin makes the timing model's clock-to-output
+# depend on the load in a way that its tables do not hold.
+proc pin_centre {bterm} {
+  set box [$bterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc move_output_buffers {reach} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set moved 0
+  foreach bterm [$block getBTerms] {
+    set iterms [[$bterm getNet] getITerms]
+    if {[$bterm getIoType] ne "OUTPUT" || [llength $iterms] != 1} {
+      continue
+    }
+    set driver [[lindex $iterms 0] getInst]
+    set master [$driver getMaster]
+    if {![string match BUF* [$master getName]]} {
+      continue
+    }
+    lassign [pin_centre $bterm] x y
+    lassign [$driver getLocation] cell_x cell_y
+    if {abs($x - $cell_x) + abs($y - $cell_y) <= [dbu $reach]} {
+      continue
+    }
+    set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}]
+    set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
+    $driver setLocation $x $y
+    incr moved
+  }
+  puts "$moved output buffers moved to their pins"
+}
+
+# Pins still over their slew limit on the extraction, after repair_design,
+# which judges its buffering on estimated wire and passes nets that were
+# routed longer. A long wire gets a buffer halfway; a short one a stronger
+# driver of the same function and threshold voltage.
+proc stronger_cells {master} {
+  if {![regexp {^([A-Za-z0-9]+?)x(p?[0-9]+f?)(_ASAP7_75t_[A-Z]+)$} $master -> base drive suffix]} {
+    return {}
+  }
+  set area [get_property [lindex [get_lib_cells */$master] 0] area]
+  set cells {}
+  foreach cell [get_lib_cells -quiet */${base}x*$suffix] {
+    set name [get_name $cell]
+    if {[regexp "^${base}x\[p0-9\]+f?$suffix\$" $name] && [get_property $cell area] > $area
+        && [lsearch -exact [lmap c $cells {lindex $c 1}] $name] < 0} {
+      lappend cells [list [get_property $cell area] $name]
+    }
+  }
+  return [lmap cell [lsort -real -index 0 $cells] {lindex $cell 1}]
+}
+
+proc slew_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text \n] {
+    if {[regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s+\(VIOLATED\)} $line -> pin limit slew]
+        && ![dict exists $pins $pin]} {
+      dict set pins $pin $limit
+    }
+  }
+  return $pins
+}
+
+proc find_pin {name} {
+  return [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+}
+
+proc instance_centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc repair_extracted_slew {reach margin} {
+  set split 0
+  set sized 0
+  set left {}
+  dict for {name limit} [slew_violators] {
+    set pin [find_pin $name]
+    if {$pin eq ""} {
+      lappend left $name
+      continue
+    }
+    if {[get_property $pin slew_max] <= $limit} {
+      continue
+    }
+    set net [get_nets -of_objects $pin]
+    set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+    if {[llength $driver] != 1} {
+      lappend left $name
+      continue
+    }
+    set driver_inst [get_cells -of_objects $driver]
+    if {[get_property $pin direction] eq "input"} {
+      lassign [instance_centre [sta::sta_to_db_inst $driver_inst]] driver_x driver_y
+      lassign [instance_centre [sta::sta_to_db_inst [get_cells -of_objects $pin]]] load_x load_y
+      if {abs($driver_x - $load_x) + abs($driver_y - $load_y) > [dbu $reach]} {
+        set middle [list [micron [expr {($driver_x + $load_x) / 2}]] [micron [expr {($driver_y + $load_y) / 2}]]]
+        insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $pin -location $middle \
+          -buffer_name ${::to}_slew_$split -net_name ${::to}_slew_net_$split
+        incr split
+        continue
+      }
+    }
+    set fixed 0
+    foreach cell [stronger_cells [get_property $driver_inst ref_name]] {
+      replace_cell $driver_inst $cell
+      if {[get_property $pin slew_max] <= $limit * (1 - $margin)} {
+        set fixed 1
+        break
+      }
+    }
+    if {$fixed} {
+      incr sized
+    } else {
+      lappend left $name
+    }
+  }
+  puts "extracted slew: $split long wires split, $sized drivers resized, [llength $left] pins left $left"
+}
+
 report_step "repair"
 remove_fillers
 global_route -start_incremental
+move_output_buffers 20
 repair_design
+repair_extracted_slew 40 0.1
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin 5
 
@@ -120,9 +251,9 @@ filler_placement $fillers
 check_placement -verbose
 
 report_step "detailed route"
-detailed_route -output_drc [file join $build_dir 5_eco_drc.rpt] -verbose 1
-save_stage 5_eco
+detailed_route -output_drc [file join $build_dir ${to}_drc.rpt] -verbose 1
+save_stage $to
 
 report_step "extraction after repair"
-extract_and_read 5_eco
-report_timing 5_eco
+extract_and_read $to
+report_timing $to

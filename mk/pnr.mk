@@ -75,12 +75,24 @@ $(NQE_BUILD)/4_cts.odb: $(NQE_BUILD)/4_cts.stamp $(NQE_BUILD)/3_place.odb
 $(NQE_BUILD)/5_route.odb: $(NQE_BUILD)/5_route.stamp $(NQE_BUILD)/4_cts.odb
 	$(call pnr_run,flow/route.tcl,5_route)
 
-# a repair too large for an incremental route leaves 5_eco_placed.odb, which
-# is then routed again in full
+# Each round repairs on the extraction of the wires that the round before it
+# routed. A repair too large for an incremental route leaves 5_eco_placed.odb,
+# which is then routed again in full.
+eco_rounds := 2
+
 $(NQE_BUILD)/5_eco.odb: $(NQE_BUILD)/5_eco.stamp $(NQE_BUILD)/5_route.odb
-	rm -f $(NQE_BUILD)/5_eco_placed.odb $@
-	$(call pnr_run,flow/eco.tcl,5_eco)
-	if [ -f $(NQE_BUILD)/5_eco_placed.odb ]; then $(call pnr_run,flow/eco_reroute.tcl,5_eco_reroute); fi
+	rm -f $(NQE_BUILD)/5_eco_placed.odb $(NQE_BUILD)/5_eco_[0-9].odb $@
+	from=5_route; \
+	for round in $$(seq $(eco_rounds)); do \
+	  to=5_eco_$$round; [ $$round -lt $(eco_rounds) ] || to=5_eco; \
+	  export ECO_FROM=$$from ECO_TO=$$to; \
+	  $(call pnr_run,flow/eco.tcl,$$to) || exit 1; \
+	  if [ -f $(NQE_BUILD)/5_eco_placed.odb ]; then \
+	    $(call pnr_run,flow/eco_reroute.tcl,$${to}_reroute) || exit 1; \
+	    rm -f $(NQE_BUILD)/5_eco_placed.odb; \
+	  fi; \
+	  from=$$to; \
+	done
 	test -f $@
 
 $(NQE_BUILD)/final.odb: $(NQE_BUILD)/final.stamp $(NQE_BUILD)/5_eco.odb
