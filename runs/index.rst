@@ -217,7 +217,7 @@ Every run that decided something is listed here, failed ones too. Figures are fr
      - \-
      - `fourth routed design <2026-12-25-route-4.rst>`_
    * - tree-5, 5b
-     - 739a216 (flow 6ab9617)
+     - 739a216 (flow 492243a)
      - clock stage and global route trials on route-4's placement: tree-4d's midway rule kept to the centre in the band, the SRAM pin buffers on a repeater of their own (5), and BUFx4 pads ahead of the nodes of early regions (5b, 71.7 ps of skew at SS and 48.6 ps at FF)
      - \-125.0 (5), -117.4 (5b), at global route
      - \-
