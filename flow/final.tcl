@@ -3,6 +3,17 @@ source [file join [file dirname [info script]] views.tcl]
 set ::clock_tree_built 1
 open_stage 5_eco
 
+# Verilog names may not begin with a digit, and write_verilog does not escape
+# them: route-5's ECO named its slew buffers after the stage (5_eco_1_slew_0).
+set renamed 0
+foreach object [concat [[ord::get_db_block] getInsts] [[ord::get_db_block] getNets]] {
+  if {[string is digit [string index [$object getName] 0]]} {
+    $object rename eco_[$object getName]
+    incr renamed
+  }
+}
+puts "$renamed names given a letter first"
+
 # global_connect skips cells marked do-not-touch, the lockup latch among them
 report_step "final database"
 set lockup [[ord::get_db_block] findInst scan_lockup]
