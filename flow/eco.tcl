@@ -144,7 +144,7 @@ proc repair_extracted_slew {reach margin} {
       if {abs($driver_x - $load_x) + abs($driver_y - $load_y) > [dbu $reach]} {
         set middle [list [micron [expr {($driver_x + $load_x) / 2}]] [micron [expr {($driver_y + $load_y) / 2}]]]
         insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $pin -location $middle \
-          -buffer_name ${::to}_slew_$split -net_name ${::to}_slew_net_$split
+          -buffer_name slew_${::to}_$split -net_name slew_${::to}_net_$split
         incr split
         continue
       }
