@@ -3,7 +3,7 @@ Integration
 
 The engine is handed over as one hardened block, ``nqe``, placed and routed on the seven-metal ASAP7 stack (M8, M9, V7 and V8 removed). The die is 322.272 x 216.540 um, a core of 317.952 x 212.220 um inside a margin of 2.16 um, and the block's origin is its lower left corner. Its function, ports and registers are given in Interface, and its structure, floorplan and clocking in Specification.
 
-The figures in these notes are from run route-4 (RTL of commit 739a216, flow of commit 492243a), the whole sign-off run of release 1.0, and the hand-off set built from its final database. That database is not signed off, and its misses are listed under Known misses and estimates.
+The figures in these notes are from run route-5 (RTL of commit 739a216, flow of commit 518a4ca) and the hand-off set built from its final database. Route-5 shares route-4's design, the whole sign-off run of release 1.0, up to the routed database, and differs from it in the ECO and final stages. Its database is not signed off, and its misses are listed under Known misses and estimates.
 
 Outline and pins
 ----------------
@@ -14,7 +14,7 @@ Outline and pins
    * - Edge
      - Ports
      - Layer
-     - Position (route-4)
+     - Position (route-4 and route-5)
    * - north
      - pcie_cq\_, pcie_cc\_, pcie_rq\_
      - M5
@@ -99,7 +99,7 @@ Each interface enters and leaves through registers at its pins, with at most a f
 
 The handshake outputs pcie_cq_tready, pcie_cc_tvalid, pcie_rq_tvalid, desc_ready and cqe_valid also depend on a cfg_clk register, which drops them at the edge at which the register port has seen a core reset. The Liberty model therefore gives each of them a cfg_clk arc beside the core_clk one, and at SS these are the latest clock-to-output arcs of their interfaces.
 
-The Liberty model carries the block's side of each budget as arcs from the clock pins. The worst arcs of each interface in the route-4 models, at an external load of 10 fF:
+The Liberty model carries the block's side of each budget as arcs from the clock pins. The worst arcs of each interface in the route-5 models, at an external load of 10 fF:
 
 .. list-table::
    :header-rows: 1
@@ -110,37 +110,37 @@ The Liberty model carries the block's side of each budget as arcs from the clock
      - Setup, FF
      - Clock to output, FF
    * - pcie_cq\_
-     - 99.8 ps (tvalid)
-     - 762.1 ps (tready, cfg_clk)
-     - 18.4 ps
-     - 500.5 ps
+     - 99.9 ps (tvalid)
+     - 771.8 ps (tready, cfg_clk)
+     - 17.2 ps
+     - 508.7 ps
    * - pcie_cc\_
-     - 134.7 ps (tready)
-     - 793.2 ps (tvalid, cfg_clk)
-     - 36.4 ps
-     - 525.7 ps
+     - 133.5 ps (tready)
+     - 802.8 ps (tvalid, cfg_clk)
+     - 25.7 ps
+     - 533.6 ps
    * - pcie_rq\_
-     - 67.4 ps (tready)
-     - 787.6 ps (tvalid, cfg_clk)
-     - 30.0 ps
-     - 524.2 ps
+     - 66.3 ps (tready)
+     - 798.0 ps (tvalid, cfg_clk)
+     - 28.9 ps
+     - 533.1 ps
    * - desc\_
-     - -11.0 ps (data[17])
-     - 661.3 ps (ready, cfg_clk)
-     - -38.2 ps
-     - 430.8 ps
+     - -15.1 ps (data[17])
+     - 682.9 ps (ready, cfg_clk)
+     - -41.7 ps
+     - 444.9 ps
    * - cqe\_
-     - -35.4 ps (ready)
-     - 656.3 ps (valid, cfg_clk)
-     - -67.3 ps
-     - 431.2 ps
+     - -47.0 ps (ready)
+     - 664.5 ps (valid, cfg_clk)
+     - -77.2 ps
+     - 438.7 ps
    * - axil\_
-     - -176.9 ps (awvalid)
-     - 739.6 ps (wready)
-     - -154.1 ps
-     - 455.0 ps
+     - -184.3 ps (awvalid)
+     - 746.0 ps (wready)
+     - -160.5 ps
+     - 460.4 ps
 
-A setup arc is negative where the clock reaches the port register later than the data. The clock-to-output arcs include the insertion delay of route-4's trees, which is over its target at SS (see Known misses and estimates).
+A setup arc is negative where the clock reaches the port register later than the data. The clock-to-output arcs include the insertion delay of the trees, which is over its target at SS (see Known misses and estimates). Every output buffer stands at its pin, so the wire from the output register runs ahead of the buffer and is part of the arc, and the chip's load sees only the buffer.
 
 Clocks
 ------
@@ -162,7 +162,7 @@ Both clocks enter on the south edge about 22 um from the southwest corner, besid
 
 Paths between the two clocks inside the block are single-cycle paths without synchronizers, because a cfg_clk edge always coincides with a core_clk edge, and the Liberty model does not contain them. The chip must deliver both clocks to the block's pins from one root, with the rising edges of cfg_clk aligned with those of core_clk, and balance the two pins against each other. Any offset between the two pins adds to the skew inside the block.
 
-Insertion delay from the clock pins to the registers, by make check-clock-tree on route-4 with extracted parasitics (latest arrival of each register, with the 5% late derate):
+Insertion delay from the clock pins to the registers, by make check-clock-tree on route-5 with extracted parasitics (latest arrival of each register, with the 5% late derate):
 
 .. list-table::
    :header-rows: 1
@@ -173,22 +173,22 @@ Insertion delay from the clock pins to the registers, by make check-clock-tree o
      - cfg_clk
      - cfg_clk skew
    * - SS
-     - 310 to 427 ps
-     - 118 ps
-     - 399 to 410 ps
+     - 314 to 430 ps
+     - 115 ps
+     - 407 to 418 ps
      - 10 ps
    * - TT
-     - 249 to 347 ps
-     - 98 ps
-     - 315 to 327 ps
+     - 254 to 349 ps
+     - 95 ps
+     - 322 to 334 ps
      - 12 ps
    * - FF
-     - 218 to 305 ps
-     - 87 ps
-     - 270 to 283 ps
+     - 222 to 307 ps
+     - 85 ps
+     - 276 to 290 ps
      - 13 ps
 
-The limits are 350 ps of insertion and 80 ps of skew, so route-4 misses insertion at SS and skew at every corner. The port budgets count from the mean clock arrival at the registers, and the hand-off SDC names the register that stands for it. In route-4 that register sees core_clk 382.3 ps after the pin at SS and 233.3 ps at FF, and cfg_clk 403.0 ps and 240.4 ps. The Liberty model gives the same trees as the clock pins' min_clock_tree_path and max_clock_tree_path, and the chip's tree must allow for them.
+The limits are 350 ps of insertion and 80 ps of skew, so route-5 misses insertion at SS and skew at every corner. The port budgets count from the mean clock arrival at the registers, and the hand-off SDC names the register that stands for it. In route-5 that register sees core_clk 386.4 ps after the pin at SS and 236.3 ps at FF, and cfg_clk 410.3 ps and 246.1 ps. The Liberty model gives the same trees as the clock pins' min_clock_tree_path and max_clock_tree_path, and the chip's tree must allow for them.
 
 Resets
 ------
@@ -216,7 +216,7 @@ Every ready output of an interface is low from the edge at which a reset of its 
 Scan
 ----
 
-The block is fully scanned through 16 chains from scan_in[i] to scan_out[i] on the west edge, 23,470 flops in all. In route-4 fourteen chains hold 1,467 flops and two hold 1,466. The clock stage orders each chain by clock leaf, from the latest-clocked regions to the earliest, so that shift paths need few hold buffers. Every scan flop (SDFHx1_ASAP7_75t) shifts through its inverting output, so a chain with an odd number of flops inverts the shifted pattern.
+The block is fully scanned through 16 chains from scan_in[i] to scan_out[i] on the west edge, 23,470 flops in all. In route-4 and route-5 fourteen chains hold 1,467 flops and two hold 1,466. The clock stage orders each chain by clock leaf, from the latest-clocked regions to the earliest, so that shift paths need few hold buffers. Every scan flop (SDFHx1_ASAP7_75t) shifts through its inverting output, so a chain with an odd number of flops inverts the shifted pattern.
 
 .. list-table::
    :header-rows: 1
@@ -239,9 +239,9 @@ Power grid
 
 The standard cell rails are on M1 and M2, with straps on M5 (vertical, 5.4 um pitch) and M6 (horizontal, 5.4 um pitch), and the top straps on M7. The M7 straps are 0.544 um wide, run vertically over the whole core height and alternate between VDD and VSS every 5 um, so each rail has a strap every 10 um. They are the VDD and VSS pins of the LEF abstract. The M5 straps cross the macros and drop onto their M4 supply rails.
 
-Supply enters from bumps directly above the block. The block expects 16 um pads on a 50 um pitch for each rail, with the VSS array offset from the VDD array by 25 um in both directions and both centred on the die. Over this die that gives 35 VDD and 24 VSS bumps, and a strap of each rail runs under the centre of each bump column of that rail. The IR analysis takes its feed points on the M7 straps under each pad, every 4 um along the pad (299 points on VDD and 240 on VSS in route-4).
+Supply enters from bumps directly above the block. The block expects 16 um pads on a 50 um pitch for each rail, with the VSS array offset from the VDD array by 25 um in both directions and both centred on the die. Over this die that gives 35 VDD and 24 VSS bumps, and a strap of each rail runs under the centre of each bump column of that rail. The IR analysis takes its feed points on the M7 straps under each pad, every 4 um along the pad (299 points on VDD and 240 on VSS).
 
-Route-4's static drop is 2.51% on VDD and 2.02% on VSS, worst at the clock tree's centre buffers near (190, 120) um (sign-off, with these feed points, 4 mW for each 256x256 macro and 2.5 mW for each 256x128 macro, and the logic's activity from the workload run). The limit of 3% on each rail is shared between the chip and the block, because their drops add. Until the chip gives the block a share, the block holds the whole 3%. The chip team sets the share as 3% less the drop that its own analysis finds between its supply and the block's M7 feed points, and the block then tightens its IR limit to that share and is signed off again.
+Route-5's static drop is 2.53% on VDD and 2.03% on VSS, worst at the clock tree's centre buffers near (190, 120) um (sign-off, with these feed points, 4 mW for each 256x256 macro and 2.5 mW for each 256x128 macro, and the logic's activity from the workload run). The limit of 3% on each rail is shared between the chip and the block, because their drops add. Until the chip gives the block a share, the block holds the whole 3%. The chip team sets the share as 3% less the drop that its own analysis finds between its supply and the block's M7 feed points, and the block then tightens its IR limit to that share and is signed off again.
 
 Routing layers
 --------------
@@ -296,12 +296,12 @@ The chip must time the models with propagated clocks. With an ideal clock, OpenS
 
 ``make check-liberty-timing`` holds the SS and FF models to the database. In one session a corner, it reads the final database, its SPEF and nqe_func.sdc, without drivers, uncertainty or derates and with 10 fF on every output, and gives each port a delay of 0 from one clock at a time. A port's setup figure is then the period less the slack that report_checks finds from the port, and its clock-to-output figure the data arrival at the port. The model's figure is its setup value, or its table at 10 fF plus the pin's capacitance. For every interface the script prints the worst setup and clock-to-output arc by the model and by report_checks, each with the other's figure for the same port and clock. It fails if one of these differs by more than 5 ps, or if a port has a path without an arc or an arc without a path. ``make check-liberty-timing-case`` raises the worst descriptor setup arc in a copy of the SS model by 25 ps, and the check must fail on that arc.
 
-On route-4 the check fails at both corners. The setup arcs agree to 0.1 ps. The worst clock-to-output arcs agree to 1.8 ps except desc_ready's cfg_clk arc, which the model gives 7.8 ps early at SS and 9.4 ps early at FF. Its output buffer stands 49 um from the pin. Over every output port the model is up to 63.4 ps early at SS and 35.8 ps at FF (pcie_cc_tdata[0]). The model lumps the port net into the pin's capacitance, so the resistance of a long wire from the port buffer to the pin, which the chip's load is charged through, is missing from its tables.
+On route-5 the check passes at both corners. The setup arcs agree to 0.1 ps and the worst clock-to-output arcs to 2.0 ps at SS and 1.7 ps at FF, and over every port the model and the block agree within 4.0 ps at SS and 2.5 ps at FF. On route-4, whose output buffers stood up to 132 um from their pins, the model was up to 63.4 ps early over every port at SS, because it lumps the port net into the pin's capacitance and so leaves out the resistance through which the chip's load is charged. The ECO stage now moves every output buffer to its pin.
 
 Checks of the set
 ~~~~~~~~~~~~~~~~~
 
-``make check-handoff`` runs, each to its own log, the stack layer check on nqe.gds, the stack regeneration check (the derived stack against a fresh derivation from the installed kit, and the kit's files against their installation), the abstract check of nqe.lef against nqe.gds, the Liberty check above, and the check of the folder against its manifest. On route-4's set the stack layer, stack regeneration, abstract and manifest checks pass, and the Liberty check fails as given above.
+``make check-handoff`` runs, each to its own log, the stack layer check on nqe.gds, the stack regeneration check (the derived stack against a fresh derivation from the installed kit, and the kit's files against their installation), the abstract check of nqe.lef against nqe.gds, the Liberty check above, and the check of the folder against its manifest. On route-5's set all five checks pass.
 
 Duties of the PCIe controller
 -----------------------------
@@ -323,38 +323,32 @@ Duties of the I/O processor
 Known misses and estimates
 --------------------------
 
-Route-4 is not signed off. Its misses, each with its figure in the sign-off configuration's pending list:
+Route-5 is not signed off. Its misses, each with its figure in the sign-off configuration's pending list:
 
 .. list-table::
    :header-rows: 1
 
    * - Miss
-     - Route-4 figure
+     - Route-5 figure
      - Limit
    * - setup at SS
-     - -64.1 ps in the tracker's age update
-     - 0 ps
-   * - hold at FF
-     - -2.0 ps on 2 AXI4-Lite read data registers
+     - -42.8 ps in the tracker's age update
      - 0 ps
    * - port registers from the mean clock arrival
-     - 65.9 ps at SS, 2 of 1,519
+     - 65.1 ps at SS, 2 of 1,519
      - 50 ps
    * - clock insertion, core_clk and cfg_clk at SS
-     - 427.4 ps and 409.9 ps
+     - 429.5 ps and 417.5 ps
      - 350 ps
    * - clock skew, core_clk
-     - 117.8 ps at SS, 97.8 ps at TT, 87.4 ps at FF
+     - 115.1 ps at SS, 94.7 ps at TT, 84.8 ps at FF
      - 80 ps
    * - clock-pin slew at TT
-     - 63.0 ps on 4 pins
+     - 63.3 ps on 6 pins
      - 60 ps
    * - slew at SS
-     - 8 pins, up to 0.397 ns
+     - 18 pins, up to 0.360 ns (16 scan enable pins of tracker gate clones)
      - Liberty's limits
-   * - Liberty model against the database, worst arcs (make check-liberty-timing)
-     - 7.8 ps at SS and 9.4 ps at FF, desc_ready
-     - 5 ps
 
 These estimates apply to every view:
 

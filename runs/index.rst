@@ -226,3 +226,13 @@ Every run that decided something is listed here, failed ones too. Figures are fr
      - \-
      - \-
      - `clock tree trials tree-5 and tree-5b <2026-12-25-tree-5.rst>`_
+   * - route-5
+     - 739a216 (flow 518a4ca)
+     - ``make signoff`` in route-4's checkout, stages up to routing reused; the ECO stage in two rounds with output buffers moved to their pins and slew mended on the extraction; SIGNOFF FAIL on a stale pending row (hold met), all hand-off checks pass
+     - \-42.8
+     - \-3,600
+     - \+0.4 (FF)
+     - 0
+     - 0 (router and deck)
+     - 15,098.8 um2
+     - `fifth routed design <2026-12-26-route-5.rst>`_

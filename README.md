@@ -4,11 +4,11 @@ nqe is the NVMe initiator queue engine of a switch-attached storage HBA. It hold
 
 ![Routed layout of nqe](doc/images/nqe_route.png)
 
-Routed layout of run route-4 (RTL of commit 739a216, flow of commit 492243a): signal wires on M2 to M7 over the cells, the macro pairs at the west and east ends of the band, PCIe pins on the north edge, descriptor and CQE pins on the south edge, AXI4-Lite on the east edge. The second picture shows its clock nets alone: the trunk along the south edge from the clock pins at the southwest corner and up the channel at x = 190 um to the centre, the region hops leaving the centre, and the leaves over the north and south logic bands. Both pictures are drawn by scripts/place_picture.tcl from the final database (PICTURE_STAGE=final, and PICTURE_NETS=clock for the second).
+Routed layout of run route-5 (RTL of commit 739a216, flow of commit 518a4ca): signal wires on M2 to M7 over the cells, the macro pairs at the west and east ends of the band, PCIe pins on the north edge, descriptor and CQE pins on the south edge, AXI4-Lite on the east edge. The second picture shows its clock nets alone: the trunk along the south edge from the clock pins at the southwest corner and up the channel at x = 190 um to the centre, the region hops leaving the centre, and the leaves over the north and south logic bands. Both pictures are drawn by scripts/place_picture.tcl from the final database (PICTURE_STAGE=final, and PICTURE_NETS=clock for the second).
 
-![Clock nets of route-4](doc/images/nqe_route_clock.png)
+![Clock nets of route-5](doc/images/nqe_route_clock.png)
 
-**Status: release 1.0, not signed off.** `make signoff` ran end to end in one go, the ECO stage included, from a clean checkout of commit 492243a with an empty build folder (run route-4), and `make handoff` followed in the same checkout. The sign-off command gave SIGNOFF OPEN: 24 checks passed, and slack, clocks and electrical are open, each miss with its figure and cause in signoff/pending. runs/2026-12-25-route-4.rst gives the run in full.
+**Status: not signed off.** Release 1.0 (commit 492243a) is the last design that `make signoff` built end to end in one go from a clean checkout with an empty build folder (run route-4, SIGNOFF OPEN). The figures below are from run route-5 of commit 518a4ca: `make signoff` in route-4's checkout brought to that commit, which reused route-4's stages up to the routed database because their inputs had not changed, and ran the new two-round ECO stage, the final stage and everything after them. Its sign-off command gave SIGNOFF FAIL, 24 checks passed, slack failed and clocks and electrical open: hold is met, and the slack class failed only because the pending row for hold had nothing left under it. That row is removed; setup, slew and the clock figures stay open, each in signoff/pending with route-5's figure. `make handoff` and `make check-handoff` followed in the same checkout and all five hand-off checks pass. runs/2026-12-26-route-5.rst gives the run in full.
 
 **RTL freeze:** the RTL is frozen at commit 739a216. Later changes to the design go through the ECO flow.
 
@@ -16,40 +16,39 @@ Routed layout of run route-4 (RTL of commit 739a216, flow of commit 492243a): si
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
-| setup, SS, func and shift | 0 ps slack | -64.1 ps (238 endpoints, the tracker's age registers from u_builder.build_wr_bank) | sign-off, route-4 |
-| hold, SS, TT and FF | 0 ps slack | -2.0 ps at FF (2 endpoints, the AXI4-Lite read data), +8.6 ps at TT, +18.5 ps at SS | sign-off, route-4 |
-| clock insertion, core_clk, SS | 350 ps | 427.4 ps (347.1 at TT, 305.0 at FF) | make check-clock-tree, route-4 |
-| clock skew, core_clk, SS | 80 ps | 117.8 ps (97.8 at TT, 87.4 at FF) | make check-clock-tree, route-4 |
-| clock insertion and skew, cfg_clk, SS | 350 ps, 80 ps | 409.9 ps, 10.5 ps | make check-clock-tree, route-4 |
-| port registers from the mean clock arrival | 50 ps | 65.9 ps at SS (2 of 1,519), 54.5 ps at TT (1) | sign-off, route-4 |
-| clock-pin slew at TT | 60 ps | 63.0 ps, 4 pins | sign-off, route-4 |
-| slew, capacitance and fanout | Liberty and SDC | 8 slew pins at SS (up to 0.397 ns against 0.32), 3 at TT and FF; capacitance and fanout clean | sign-off, route-4 |
-| SLVT share of cells | 28% | 8.9% | make check-vt-mix, route-4 |
-| static IR drop per rail | 3% | 2.51% VDD, 2.02% VSS (bump feed points) | sign-off, route-4 |
-| DRC and LVS | clean | clean | sign-off, route-4 |
-| router violations, global route overflow | 0 | 0, 0 | route-4 |
+| setup, SS, func and shift | 0 ps slack | -42.8 ps (215 endpoints, the tracker's age registers from u_builder.build_wr_bank) | sign-off, route-5 |
+| hold, SS, TT and FF | 0 ps slack | +0.4 ps at FF, met at every corner | sign-off, route-5 |
+| clock insertion, core_clk, SS | 350 ps | 429.5 ps (348.7 at TT, 307.2 at FF) | make check-clock-tree, route-5 |
+| clock skew, core_clk, SS | 80 ps | 115.1 ps (94.7 at TT, 84.8 at FF) | make check-clock-tree, route-5 |
+| clock insertion and skew, cfg_clk, SS | 350 ps, 80 ps | 417.5 ps, 10.3 ps | make check-clock-tree, route-5 |
+| port registers from the mean clock arrival | 50 ps | 65.1 ps at SS (2 of 1,519), 53.5 ps at TT (1) | sign-off, route-5 |
+| clock-pin slew at TT | 60 ps | 63.3 ps, 6 pins | sign-off, route-5 |
+| slew, capacitance and fanout | Liberty and SDC | 18 slew pins at SS (up to 0.360 ns against 0.32, 16 of them scan enable pins of tracker gate clones), 15 at TT, 19 at FF; capacitance and fanout clean | sign-off, route-5 |
+| SLVT share of cells | 28% | 8.9% | make check-vt-mix, route-5 |
+| static IR drop per rail | 3% | 2.53% VDD, 2.03% VSS (bump feed points) | sign-off, route-5 |
+| DRC and LVS | clean | clean | sign-off, route-5 |
+| router violations, global route overflow | 0 | 0, 0 | route-5 (route-4 for the global route) |
+| Liberty models against the block | 5 ps | 2.0 ps on the worst arcs, 4.0 ps over every port, at SS | make check-liberty-timing, route-5 |
 | completion beats per 1,000 cycles | 1000 | 1000 | bench, workload run |
 | SQEs per 1,000 cycles | 250 | 250 | bench, workload run |
 | completion beats per 1,000 cycles, half the tracker held | 1000 | 1000 | bench, hazard run |
 | read latency | 8 cycles | 7 cycles | bench, latency run |
-| coverage | 90% of lines and branches | 100% of lines, 99.5% of branches | sign-off, route-4 |
-| mutants caught | 85% of 30, 70% of 20 in control | 27 of 30, 19 of 20, the survivors proved invisible | sign-off, route-4; make mutant-proofs |
+| coverage | 90% of lines and branches | 100% of lines, 99.5% of branches | sign-off, route-5 |
+| mutants caught | 85% of 30, 70% of 20 in control | 27 of 30, 19 of 20, the survivors proved invisible | sign-off, route-5; make mutant-proofs |
 | size | about 50,000 cells, an estimate | 72,353 cells at TRACKER_DEPTH 14, the depth floor, at about 3,300 cells an entry (plan, Size) | synthesis |
-| outline | 1.5:1 at 46% | 317.952 x 212.220 um core, frozen at RTL freeze, 45.9% at start, 51.6% routed | sign-off, route-4 |
+| outline | 1.5:1 at 46% | 317.952 x 212.220 um core, frozen at RTL freeze, 45.9% at start, 51.6% routed | sign-off, route-5 |
 
-The sign-off and bench figures are from route-4's sign-off run (runs/signoff.csv), and the clock tree figures from the own clock tree check in the same make signoff run, on the final database with its extraction. The own checks of that run passed for the Vt mix, utilization, stack layers and regeneration, abstract, scan shift and four-state reset, and failed for the clock tree as listed. Every bad-input case of the own checks (clock tree, Vt mix, utilization, stack layers and regeneration, abstract, a broken scan chain, an output without reset and one held in reset) was seen to fail as it must. runs/index.rst lists every run.
+The sign-off and bench figures are from route-5's sign-off run (runs/signoff.csv), and the clock tree figures from the own clock tree check in the same make signoff run, on the final database with its extraction. The own checks of that run passed for the Vt mix, utilization, stack layers and regeneration, abstract, scan shift and four-state reset, and failed for the clock tree as listed. Every bad-input case of the own checks (clock tree, Vt mix, utilization, stack layers and regeneration, abstract, a broken scan chain, an output without reset and one held in reset) was seen to fail as it must. The Liberty check and the other hand-off checks ran in the same checkout after it. runs/index.rst lists every run.
 
 ## What is closed and what is open
 
-Closed: the specification, interface and design review (doc/), the protocol models (`make model`), the RTL at TRACKER_DEPTH 14, the testbench of twelve runs with its reference model and overlapping AXI4-Lite traffic, coverage and mutants in CI, proofs that the four surviving mutants cannot be seen in functional mode (`make mutant-proofs`), the derived stack and its checks, synthesis with each register's own name, the frozen outline, power grid, scan with chains ordered by clock leaf, placement on a wire estimate fitted to extraction, the clock tree, routing, the ECO stage, GDS, and the hand-off set (`make handoff`). Route-4's whole sign-off run passed rtl, structure, static IR drop with the bump feed points, equivalence, crossings, gate-level simulation, coverage, mutants, size, placement, macros, grid, routing, power, DRC, LVS, the SDC, constraint and exception checks, corners, parasitics and the throughput goals. On route-4's hand-off set the stack layer, stack regeneration, abstract and manifest checks pass.
+Closed: the specification, interface and design review (doc/), the protocol models (`make model`), the RTL at TRACKER_DEPTH 14, the testbench of twelve runs with its reference model and overlapping AXI4-Lite traffic, coverage and mutants in CI, proofs that the four surviving mutants cannot be seen in functional mode (`make mutant-proofs`), the derived stack and its checks, synthesis with each register's own name, the frozen outline, power grid, scan with chains ordered by clock leaf, placement on a wire estimate fitted to extraction, the clock tree, routing, the ECO stage in two rounds, GDS, and the hand-off set (`make handoff`). Route-5's sign-off run passed rtl, structure, static IR drop with the bump feed points, equivalence, crossings, gate-level simulation, coverage, mutants, size, placement, macros, grid, routing, power, DRC, LVS, the SDC, constraint and exception checks, corners, parasitics and the throughput goals, and met hold at every corner. On route-5's hand-off set all five checks pass, the Liberty check among them: with every output buffer moved to its pin, the models agree with the block within 4.0 ps over every port at SS, where route-4's were 63.4 ps early.
 
 Open, each in signoff/pending:
-- Setup misses by 64.1 ps at SS, from u_builder.build_wr_bank into the tracker's age registers (238 endpoints). The launching flop sees the clock 55 ps after the capturing one, and the 934 ps of logic between them is already sized. The ECO stage's sizing met the path on the routed extraction (+0.053 ps), and its detailed route from the kept global-route guides gave 64 ps back (a full reroute of the same repair gave back 119 ps in run eco-5). A second round of the ECO stage on route-4's ECO database reached -50.2 ps and mended hold (run eco-6, without a sign-off run). A tree that balances its regions and per-entry match flags in the RTL remain (runs/2026-12-25-grant-path.rst).
-- Hold misses by 2.0 ps at FF on two AXI4-Lite read data registers, which the ECO stage had repaired to a 5 ps margin before its route.
-- Eight pins exceed their slew limit at SS (up to 0.397 ns against 0.32 ns), three at TT and FF, left by the ECO stage's route after its repair_design had mended them on the extraction before it.
-- Two port registers of u_read_responder.g_bank[4] see core_clk 65.9 ps before the mean arrival at SS, against 50 ps, in the region that the tree clocks earliest.
-- The clock tree misses 350 ps of insertion at SS (427.4 ps) and 80 ps of skew at every corner (117.8 ps at SS). Three routed trees have missed the insertion target on extracted parasitics (route-1 560 ps, route-2 441.6 ps, route-3 and route-4 427.9 and 427.4 ps). The farthest flops lie about 534 um from the clock pins at the southwest corner, and the trunk and hops run at about 0.45 ps/um on M4 and M5. M6 and M7 are faster, but a tree confined to them overflowed global routing twice, because over the macros M6 is the only horizontal layer and the SRAM read buses need it. The skew comes from the detour rule for near regions, which adds a repeater stage. A tree without that rule (run tree-4d) read 73.3 ps of skew at SS on the global-route estimate but 27.5 ps less setup slack, and has not been routed. Clock-pin slew is 63.0 ps at TT against 60 ps on four pins.
-- The Liberty check of the hand-off set (`make check-liberty-timing`) misses its 5 ps tolerance on desc_ready's cfg_clk arc by 2.8 ps at SS and 4.4 ps at FF, because the timing model carries a port net as a pin capacitance only, and desc_ready's output buffer stands 49 um from its pin.
+- Setup misses by 42.8 ps at SS, from u_builder.build_wr_bank into the tracker's age registers (215 endpoints, TNS -3.6 ns). The logic on the path is already sized, and two ECO rounds on the extraction took it from -142.1 ps to -42.8 ps. The RTL fix, per-entry match flags registered a cycle ahead so that the grant cycle reads flops in place of the compares, is built on the branch grant-flags: equivalent to the frozen RTL at TRACKER_DEPTH 4 by proof, twelve bench runs unchanged, 753.5 to 573.6 ps on the path in synthesis, 1,200 cells more. Its review found the core reset in series with the new busy compares (+2.2 ps at global placement), which must come out before the change goes through layout (runs/2026-12-26-grant-flags.rst on that branch).
+- 18 pins exceed their slew limit at SS (15 at TT, 19 at FF), 16 of them the scan enable pins of tracker gate clones behind buffers that the second ECO round put in. The ECO's repairs judge their new nets without wire (EST-0027), and the global-route estimate of those nets put none of them over the limit, so it cannot stand in for the extraction.
+- Two port registers of u_read_responder.g_bank[4] see core_clk 65.1 ps before the mean arrival at SS, against 50 ps, in the region that the tree clocks earliest.
+- The clock tree misses 350 ps of insertion at SS (429.5 ps) and 80 ps of skew at every corner (115.1 ps at SS). Three routed trees have missed the insertion target on extracted parasitics (route-1 560 ps, route-2 441.6 ps, route-3 to route-5 about 427 ps with the same tree). The farthest flops lie about 534 um from the clock pins at the southwest corner, and the trunk and hops run at about 0.45 ps/um on M4 and M5. M6 and M7 are faster, but a tree confined to them overflowed global routing twice, because over the macros M6 is the only horizontal layer and the SRAM read buses need it. The skew comes from the detour rule for near regions, which adds a repeater stage, and from small regions whose node repeaters drive few leaves. A tree with two repeaters on every hop and pads ahead of the small regions' nodes (run tree-5b) read 71.7 ps of skew at SS and 48.6 ps at FF on the global-route estimate, with setup 12 ps better than the current tree's there, and has not been routed. Clock-pin slew is 63.3 ps at TT against 60 ps on six pins.
 
 The mutant check passes (27 of 30, 19 of 20 in control logic). Four mutants survive, and `make mutant-proofs` (tb/proofs) proves each of them invisible in functional mode. The read arbitration's bank-0 term for tracker entry 11 (read_responder line 242) sets only a continuation flag for an entry whose last beat has just been granted, and a lockstep proof of both responders on one tracker finds no cycle in which their outputs differ. The write response data that a read always overwrites (regs line 314) is proved equivalent at every port of the register block with scan_en and test_mode low and cfg_clk rising at every second core_clk edge. The CQE queue output that is not cleared in reset (cq_monitor line 56) is proved to differ only while cqe_valid is low, where the interface leaves cqe_data and cqe_queue undefined. The inverted clock on the gate of read-buffer slot 55 writes that slot half a cycle early, which could be seen only if the completion output register took a slot in the cycle that ends with its landing. A k-induction proof shows that this never happens for any of the 56 slots, assuming that no read chunk ends in a lower beat slot than it starts, and a second proof shows that assumption on the decoder for every input sequence. `make mutant-proofs-case` shows that the proofs fail on three visible defects.
 
@@ -70,29 +69,29 @@ The test command is `bash .ci/run`, which runs `make ci`: the function checks of
 | `make signoff-checks`, `scan-sim`, `reset-sim` | the project's own checks: clock tree, Vt mix, utilization, stack layers and regeneration, abstract, scan shift, four-state reset |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 
-THREADS (default 8) sets every tool's thread count, PNR_CPUS the CPUs that the flow is pinned to, and TRACKER_DEPTH (default 14) the tracker size. A run repeats exactly at a given thread count. build/ should be a link to a folder outside the checkout. Route-4 ran with THREADS=12 on CPUs 3 to 14: synthesis and placement took 13 minutes, the clock stage 21, routing 48, the ECO stage 56, the final database, GDS and views 6, and the sign-off command 77.
+THREADS (default 8) sets every tool's thread count, PNR_CPUS the CPUs that the flow is pinned to, and TRACKER_DEPTH (default 14) the tracker size. A run repeats exactly at a given thread count. build/ should be a link to a folder outside the checkout. Route-4 ran with THREADS=12 on CPUs 3 to 14: synthesis and placement took 13 minutes, the clock stage 21, routing 48, a one-round ECO stage 56, the final database, GDS and views 6, and the sign-off command 77. Route-5's two-round ECO stage took 1 h 56 min with THREADS=10 on CPUs 5 to 14, each round's detailed route about 45 minutes and 25 GB, and its sign-off command 81 minutes.
 
 Tools: the `signoff` command (the project's sign-off), OpenROAD, Yosys with read_slang, Verilator, Icarus Verilog, KLayout with its Python module, rumur (apt package, for `make model`), and the ASAP7 platform of OpenROAD-flow-scripts in $FLOW_HOME.
 
 ## Hand-off
 
-`make handoff` built the hand-off set from route-4's final database in the same checkout (commit 492243a), and `make check-handoff` passed its stack layer, stack regeneration, abstract and manifest checks and failed the Liberty check as listed above. The Liberty check's bad-input case (`make check-liberty-timing-case`) failed on its edited arc, as it must. doc/integration.rst gives the set's figures and what the chip must do with it. None of its files is kept in the repository.
+`make handoff` built the hand-off set from route-5's final database in the same checkout (commit 518a4ca), and `make check-handoff` passed all five checks: stack layers, stack regeneration, abstract, Liberty timing and manifest. The Liberty check's bad-input case (`make check-liberty-timing-case`), run on route-5's set afterwards, failed on its edited arc (desc_data[17], 25.0 ps apart), as it must. doc/integration.rst gives the set's figures and what the chip must do with it. None of its files is kept in the repository.
 
 | File | Bytes |
 |---|---|
-| nqe.gds | 220,665,260 |
+| nqe.gds | 220,795,658 |
 | nqe.lef | 219,988 |
-| nqe.v | 52,104,188 |
-| nqe_SS.lib, nqe_TT.lib, nqe_FF.lib | 1,056,062, 1,054,892, 1,053,972 |
-| nqe_SS.spef, nqe_TT.spef, nqe_FF.spef | 237,342,015 each (one extraction) |
-| nqe_func.sdc, nqe_shift.sdc | 3,290, 1,721 |
+| nqe.v | 52,100,867 |
+| nqe_SS.lib, nqe_TT.lib, nqe_FF.lib | 1,056,080, 1,055,002, 1,054,095 |
+| nqe_SS.spef, nqe_TT.spef, nqe_FF.spef | 237,558,902 each (one extraction) |
+| nqe_func.sdc, nqe_shift.sdc | 3,298, 1,724 |
 | scan_chains.txt | 1,239,941 |
 | derive_stack.tcl, stack_removed.txt, check_gds_layers.py | 10,174, 9,251, 3,472 |
 | manifest.txt | SHA-256 and size of each file above |
 
 ## Release 1.0
 
-Release 1.0 is the design of commit 492243a (RTL of commit 739a216), as route-4 built it. The commits after it add route-4's records and pictures and its figures in the pending rows' reasons, and change no file of the design or the flow. Its hand-off set is the one above, rebuilt from a clean checkout by `make signoff` and `make handoff`. The block is not signed off (SIGNOFF OPEN), so `signoff run --release` was not run. Known limitations:
+Release 1.0 is the design of commit 492243a (RTL of commit 739a216), as route-4 built it from a clean checkout by `make signoff` and `make handoff`. Commit 6ab9617 and those after it change the ECO and final stages (route-5), so the hand-off set above, of commit 518a4ca, is not release 1.0's: it has met hold and the moved output buffers, and is not yet rebuilt from a clean checkout. The block is not signed off (SIGNOFF OPEN), so `signoff run --release` was not run. Known limitations:
 
 - setup misses by 64.1 ps at SS in the tracker's age update, so the block is not guaranteed to run at 1.0 GHz at the slow corner;
 - hold misses by 2.0 ps at FF on two AXI4-Lite read data registers, and eight pins exceed their slew limit at SS;
