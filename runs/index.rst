@@ -234,5 +234,5 @@ Every run that decided something is listed here, failed ones too. Figures are fr
      - \+0.4 (FF)
      - 0
      - 0 (router and deck)
-     - 15,098.8 um2
+     - 34,850 um2, 51.6% with macros
      - `fifth routed design <2026-12-26-route-5.rst>`_

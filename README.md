@@ -8,7 +8,7 @@ Routed layout of run route-5 (RTL of commit 739a216, flow of commit 518a4ca): si
 
 ![Clock nets of route-5](doc/images/nqe_route_clock.png)
 
-**Status: not signed off.** Release 1.0 (commit 492243a) is the last design that `make signoff` built end to end in one go from a clean checkout with an empty build folder (run route-4, SIGNOFF OPEN). The figures below are from run route-5 of commit 518a4ca: `make signoff` in route-4's checkout brought to that commit, which reused route-4's stages up to the routed database because their inputs had not changed, and ran the new two-round ECO stage, the final stage and everything after them. Its sign-off command gave SIGNOFF FAIL, 24 checks passed, slack failed and clocks and electrical open: hold is met, and the slack class failed only because the pending row for hold had nothing left under it. That row is removed; setup, slew and the clock figures stay open, each in signoff/pending with route-5's figure. `make handoff` and `make check-handoff` followed in the same checkout and all five hand-off checks pass. runs/2026-12-26-route-5.rst gives the run in full.
+**Status: not signed off.** Release 1.0 (commit 492243a) is the last design that `make signoff` built end to end in one go from a clean checkout with an empty build folder (run route-4, SIGNOFF OPEN). The figures below are from run route-5 of commit 518a4ca: `make signoff` in route-4's checkout brought to that commit, which reused route-4's stages up to the routed database because their inputs had not changed, and ran the new two-round ECO stage, the final stage and everything after them. Its sign-off command gave SIGNOFF FAIL, 24 checks passed, slack failed and clocks and electrical open: hold is met, and the slack class failed only because the pending row for hold had nothing left under it. That row is removed; setup, slew and the clock figures stay open, each in signoff/pending with route-5's figure. `make handoff` and `make check-handoff` followed in the same checkout and all five hand-off checks pass. runs/2026-12-26-route-5.rst gives the run in full. The commits after 518a4ca change the names that the ECO stage gives its slew buffers (commit 0201332), and records.
 
 **RTL freeze:** the RTL is frozen at commit 739a216. Later changes to the design go through the ECO flow.
 
