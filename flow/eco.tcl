@@ -75,9 +75,10 @@ proc move_output_buffers {reach} {
   puts "$moved output buffers moved to their pins"
 }
 
-# Pins still over their slew limit on the extraction, after repair_design,
-# which judges its buffering on estimated wire and passes nets that were
-# routed longer. A long wire gets a buffer halfway; a short one a stronger
+# Pins over their slew limit on the extraction are mended here, ahead of
+# repair_design, which judges the nets that it creates without wire. In
+# route-5 its second round buffered 16 nets, and 18 pins ended over the limit
+# after routing. A long wire gets a buffer halfway; a short one a stronger
 # driver of the same function and threshold voltage.
 proc stronger_cells {master} {
   if {![regexp {^([A-Za-z0-9]+?)x(p?[0-9]+f?)(_ASAP7_75t_[A-Z]+)$} $master -> base drive suffix]} {
@@ -170,8 +171,8 @@ report_step "repair"
 remove_fillers
 global_route -start_incremental
 move_output_buffers 20
-repair_design
 repair_extracted_slew 40 0.1
+repair_design
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin 5
 
