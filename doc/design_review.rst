@@ -87,3 +87,8 @@ The specification was reviewed before design work by readers who had no part in 
      - medium
      - No change in the block. Integration states the IOP's duty to keep taking CQEs while a descriptor waits.
      - protocol model, which deadlocks with the rule switched off.
+   * - L1
+     - The beat grant and the hazard check do not fit one cycle after routing. In route-4, at SS in func mode, 238 endpoints miss setup by up to 64.1 ps (7,678 ps in total). The worst path starts at the builder's write bank register south of the macros, forms the write accept, compares the write and the busy set with every tracker entry, chooses the beat and ends at a beat slot's grant age register (u_tracker.age[5][2]), with 934 ps of logic that the ECO stage had already sized. Paths from the entry headers into the same registers miss by almost as much.
+     - high
+     - The compares are made one cycle early and kept in flops beside the grant logic. The builder publishes the next state of its write register and busy set, the tracker publishes its allocation, and the read responder registers, for each entry, its match with the write and with each busy member, together with copies of the write's valid bit and banks. The tracker keeps each chunk's beat slots as a mask, and the responder hands it the granted beat slot in place of the slot number. The grant and the hazard check on the addressed entry still resolve in the same cycle, and the grant cycle now starts from flops north of the macros. In synthesis at TRACKER_DEPTH 14, timed at SS without wires, the worst path into the grant age registers falls from 753.5 ps (27 gates and 6 buffers) to 573.6 ps (23 gates and 3 buffers). The block grows by 1,200 cells to 73,553, and 189 of the new cells are flip-flops.
+     - Sequential equivalence with the RTL of the freeze commit at TRACKER_DEPTH 4 (tclsh tb/proofs/grant_proofs.tcl): the tracker and the builder by PDR, the read responder by k-induction, and a case run in which each proof fails on a defect built into its module. The tracker's proof also closes at TRACKER_DEPTH 14. The read responder's assertions that each flag equals its compare, in all twelve testbench runs, whose output matches that of the frozen RTL line for line, the banks and hazard runs among them. Not yet covered by a routed run.

@@ -134,8 +134,10 @@ module nqe #(
   logic [DEPTH-1:0] entry_active;
   logic [DEPTH-1:0] entry_prp;
   logic [DEPTH-1:0][7:0] entry_block;
+  logic [DEPTH-1:0][3:0] entry_beats;
   logic [DEPTH-1:0][3:0] entry_granted;
-  logic [1:0] grant_slot;
+  logic [DEPTH-1:0] alloc_entry;
+  logic [SLOTS-1:0] grant_beat;
   logic [DEPTH-1:0][DEPTH-1:0] entry_older;
   logic [DEPTH-1:0] grant;
   logic [DEPTH-1:0] hazard;
@@ -169,9 +171,17 @@ module nqe #(
   logic [7:0] build_wr_addr;
   logic [255:0] build_wr_data;
   logic build_wr_accept;
+  logic build_wr_valid_next;
+  logic build_wr_load;
+  logic build_wr_load_prp;
+  logic [1:0] build_wr_load_bank;
+  logic [7:0] build_wr_load_addr;
   logic [3:0] busy_valid;
   logic [3:0] busy_prp;
   logic [3:0][8:0] busy_index;
+  logic [3:0] busy_valid_next;
+  logic [3:0] busy_load;
+  logic [3:0][8:0] busy_load_index;
 
   // submission queue and PRP banks
   logic [5:0] bank_ce;
@@ -260,6 +270,7 @@ module nqe #(
     .reset               (core_reset),
     .scan_en             (scan_en),
     .alloc_valid         (alloc_valid),
+    .alloc_entry         (alloc_entry),
     .alloc_link          (alloc_link),
     .alloc_ur            (alloc_ur),
     .alloc_prp           (alloc_prp),
@@ -287,10 +298,11 @@ module nqe #(
     .entry_active        (entry_active),
     .entry_prp           (entry_prp),
     .entry_block         (entry_block),
+    .entry_beats         (entry_beats),
     .entry_granted       (entry_granted),
     .entry_older         (entry_older),
     .grant               (grant),
-    .grant_slot          (grant_slot),
+    .grant_beat          (grant_beat),
     .hazard              (hazard),
     .blocked             (blocked),
     .kill                (kill),
@@ -317,36 +329,45 @@ module nqe #(
   nqe_read_responder #(
     .TRACKER_DEPTH (TRACKER_DEPTH)
   ) u_read_responder (
-    .clk              (core_clk),
-    .reset            (core_reset),
-    .scan_en          (scan_en),
-    .entry_active     (entry_active),
-    .entry_prp        (entry_prp),
-    .entry_block      (entry_block),
-    .entry_start_slot (entry_start_slot),
-    .entry_last_slot  (entry_last_slot),
-    .entry_granted    (entry_granted),
-    .entry_older      (entry_older),
-    .kill             (kill),
-    .grant            (grant),
-    .grant_slot       (grant_slot),
-    .hazard           (hazard),
-    .blocked          (blocked),
-    .build_wr_valid   (build_wr_valid),
-    .build_wr_prp     (build_wr_prp),
-    .build_wr_bank    (build_wr_bank),
-    .build_wr_addr    (build_wr_addr),
-    .build_wr_data    (build_wr_data),
-    .build_wr_accept  (build_wr_accept),
-    .busy_valid       (busy_valid),
-    .busy_prp         (busy_prp),
-    .busy_index       (busy_index),
-    .bank_ce          (bank_ce),
-    .bank_we          (bank_we),
-    .bank_addr        (bank_addr),
-    .bank_wdata       (bank_wdata),
-    .read_select      (read_select),
-    .land_slot        (land_slot)
+    .clk                 (core_clk),
+    .reset               (core_reset),
+    .scan_en             (scan_en),
+    .entry_active        (entry_active),
+    .entry_prp           (entry_prp),
+    .entry_block         (entry_block),
+    .entry_beats         (entry_beats),
+    .entry_granted       (entry_granted),
+    .entry_older         (entry_older),
+    .kill                (kill),
+    .grant               (grant),
+    .grant_beat          (grant_beat),
+    .hazard              (hazard),
+    .blocked             (blocked),
+    .alloc_entry         (alloc_entry),
+    .alloc_block         (alloc_word[9:2]),
+    .build_wr_valid      (build_wr_valid),
+    .build_wr_prp        (build_wr_prp),
+    .build_wr_bank       (build_wr_bank),
+    .build_wr_addr       (build_wr_addr),
+    .build_wr_data       (build_wr_data),
+    .build_wr_accept     (build_wr_accept),
+    .build_wr_valid_next (build_wr_valid_next),
+    .build_wr_load       (build_wr_load),
+    .build_wr_load_prp   (build_wr_load_prp),
+    .build_wr_load_bank  (build_wr_load_bank),
+    .build_wr_load_addr  (build_wr_load_addr),
+    .busy_valid          (busy_valid),
+    .busy_prp            (busy_prp),
+    .busy_index          (busy_index),
+    .busy_valid_next     (busy_valid_next),
+    .busy_load           (busy_load),
+    .busy_load_index     (busy_load_index),
+    .bank_ce             (bank_ce),
+    .bank_we             (bank_we),
+    .bank_addr           (bank_addr),
+    .bank_wdata          (bank_wdata),
+    .read_select         (read_select),
+    .land_slot           (land_slot)
   );
 
   nqe_cpl_mux u_cpl_mux (
@@ -463,39 +484,47 @@ module nqe #(
 
   // command builder
   nqe_builder u_builder (
-    .clk                (core_clk),
-    .reset              (core_reset),
-    .scan_en            (scan_en),
-    .desc_valid         (desc_valid),
-    .desc_ready         (desc_ready),
-    .desc_data          (desc_data),
-    .desc_last          (desc_last),
-    .desc_full          (desc_full),
-    .desc_prp_empty     (desc_prp_empty),
-    .queue_enable       (queue_enable),
-    .bar_base           (bar_base),
-    .build_wr_valid     (build_wr_valid),
-    .build_wr_prp       (build_wr_prp),
-    .build_wr_bank      (build_wr_bank),
-    .build_wr_addr      (build_wr_addr),
-    .build_wr_data      (build_wr_data),
-    .build_wr_accept    (build_wr_accept),
-    .busy_valid         (busy_valid),
-    .busy_prp           (busy_prp),
-    .busy_index         (busy_index),
-    .sq_head_valid      (sq_head_valid),
-    .sq_head_queue      (sq_head_queue),
-    .sq_head_value      (sq_head_value),
-    .slot_release_valid (slot_release_valid),
-    .slot_release_queue (slot_release_queue),
-    .slot_release_slot  (slot_release_slot),
-    .sq_db_valid        (sq_db_valid),
-    .sq_db_queue        (sq_db_queue),
-    .sq_db_tail         (sq_db_tail),
-    .count_desc_error   (count_desc_error),
-    .count_stray_slot   (count_stray_slot),
-    .sq_head            (sq_head),
-    .sq_tail            (sq_tail)
+    .clk                 (core_clk),
+    .reset               (core_reset),
+    .scan_en             (scan_en),
+    .desc_valid          (desc_valid),
+    .desc_ready          (desc_ready),
+    .desc_data           (desc_data),
+    .desc_last           (desc_last),
+    .desc_full           (desc_full),
+    .desc_prp_empty      (desc_prp_empty),
+    .queue_enable        (queue_enable),
+    .bar_base            (bar_base),
+    .build_wr_valid      (build_wr_valid),
+    .build_wr_prp        (build_wr_prp),
+    .build_wr_bank       (build_wr_bank),
+    .build_wr_addr       (build_wr_addr),
+    .build_wr_data       (build_wr_data),
+    .build_wr_accept     (build_wr_accept),
+    .build_wr_valid_next (build_wr_valid_next),
+    .build_wr_load       (build_wr_load),
+    .build_wr_load_prp   (build_wr_load_prp),
+    .build_wr_load_bank  (build_wr_load_bank),
+    .build_wr_load_addr  (build_wr_load_addr),
+    .busy_valid          (busy_valid),
+    .busy_prp            (busy_prp),
+    .busy_index          (busy_index),
+    .busy_valid_next     (busy_valid_next),
+    .busy_load           (busy_load),
+    .busy_load_index     (busy_load_index),
+    .sq_head_valid       (sq_head_valid),
+    .sq_head_queue       (sq_head_queue),
+    .sq_head_value       (sq_head_value),
+    .slot_release_valid  (slot_release_valid),
+    .slot_release_queue  (slot_release_queue),
+    .slot_release_slot   (slot_release_slot),
+    .sq_db_valid         (sq_db_valid),
+    .sq_db_queue         (sq_db_queue),
+    .sq_db_tail          (sq_db_tail),
+    .count_desc_error    (count_desc_error),
+    .count_stray_slot    (count_stray_slot),
+    .sq_head             (sq_head),
+    .sq_tail             (sq_tail)
   );
 
   // completion queue monitor

@@ -19,10 +19,18 @@ module nqe_builder (
   output logic [7:0]       build_wr_addr,
   output logic [255:0]     build_wr_data,
   input  logic             build_wr_accept,
+  output logic             build_wr_valid_next,
+  output logic             build_wr_load,
+  output logic             build_wr_load_prp,
+  output logic [1:0]       build_wr_load_bank,
+  output logic [7:0]       build_wr_load_addr,
 
   output logic [3:0]       busy_valid,
   output logic [3:0]       busy_prp,
   output logic [3:0][8:0]  busy_index,
+  output logic [3:0]       busy_valid_next,
+  output logic [3:0]       busy_load,
+  output logic [3:0][8:0]  busy_load_index,
 
   input  logic             sq_head_valid,
   input  logic [3:0]       sq_head_queue,
@@ -249,17 +257,19 @@ module nqe_builder (
   assign skid_load = pop ? spare_valid | (push & skid_valid) : push & out_valid & ~skid_valid;
   assign spare_load = push & (pop ? spare_valid : skid_valid & ~spare_valid);
 
+  assign build_wr_load = out_load;
+  assign build_wr_load_prp = skid_valid ? skid_prp : new_prp;
+  assign build_wr_load_bank = skid_valid ? skid_bank : new_bank;
+  assign build_wr_load_addr = skid_valid ? skid_addr : new_addr;
+
   always_ff @(posedge out_clk) begin
+    build_wr_prp <= build_wr_load_prp;
+    build_wr_bank <= build_wr_load_bank;
+    build_wr_addr <= build_wr_load_addr;
     if (skid_valid) begin
-      build_wr_prp <= skid_prp;
-      build_wr_bank <= skid_bank;
-      build_wr_addr <= skid_addr;
       build_wr_data <= skid_data;
       out_last <= skid_last;
     end else begin
-      build_wr_prp <= new_prp;
-      build_wr_bank <= new_bank;
-      build_wr_addr <= new_addr;
       build_wr_data <= new_data;
       out_last <= new_last;
     end
@@ -321,6 +331,7 @@ module nqe_builder (
   assign port_valid_next = accept | (port_valid & ~handle);
   assign port_first_next = accept ? expect_first : port_first;
   assign out_valid_next = out_load | (out_valid & ~pop);
+  assign build_wr_valid_next = out_valid_next & ~reset;
   assign skid_valid_next = skid_load | (skid_valid & ~pop);
   assign spare_valid_next = spare_load | (spare_valid & ~pop);
   assign occupancy = 3'(port_valid_next) + 3'(out_valid_next) + 3'(skid_valid_next) + 3'(spare_valid_next);
@@ -397,6 +408,24 @@ module nqe_builder (
       end
     end
   end
+
+  // busy set of the next cycle, for the read responder's hazard flags
+  // a member is loaded in the cycle that starts its command, and in reset
+  logic [1:0] cmd_start;
+  logic [1:0] cmd_valid_next;
+  logic [1:0] cmd_list_next;
+
+  always_comb begin
+    for (int c = 0; c < 2; c++) begin
+      cmd_start[c] = start_command & (cmd_write_ptr == 1'(c));
+      cmd_valid_next[c] = ~reset & (cmd_start[c] | (cmd_valid[c] & ~(complete & (cmd_read_ptr == 1'(c)))));
+      cmd_list_next[c] = ~reset & (cmd_start[c] ? port_list : cmd_list[c]);
+    end
+  end
+
+  assign busy_valid_next = {cmd_valid_next[1] & cmd_list_next[1], cmd_valid_next[1], cmd_valid_next[0] & cmd_list_next[0], cmd_valid_next[0]};
+  assign busy_load = {{2{cmd_start[1] | reset}}, {2{cmd_start[0] | reset}}};
+  assign busy_load_index = reset ? '0 : {2{{2'b00, slot_next}, {port_queue, port_entry}}};
 
   // control registers
   always_ff @(posedge ctrl_clk) begin
@@ -515,20 +544,15 @@ module nqe_builder (
 
       // commands in flight
       for (int c = 0; c < 2; c++) begin
-        if (start_command & (cmd_write_ptr == 1'(c))) begin
-          cmd_valid[c] <= 1'b1;
-          cmd_list[c] <= port_list;
+        cmd_valid[c] <= cmd_valid_next[c];
+        cmd_list[c] <= cmd_list_next[c];
+        if (cmd_start[c]) begin
           cmd_cancel[c] <= ~enable_seen[port_queue];
           cmd_queue[c] <= port_queue;
           cmd_entry[c] <= port_entry;
           cmd_slot[c] <= slot_next;
-        end else begin
-          if (complete & (cmd_read_ptr == 1'(c))) begin
-            cmd_valid[c] <= 1'b0;
-          end
-          if (~enable_seen[cmd_queue[c]]) begin
-            cmd_cancel[c] <= 1'b1;
-          end
+        end else if (~enable_seen[cmd_queue[c]]) begin
+          cmd_cancel[c] <= 1'b1;
         end
       end
       if (start_command) begin

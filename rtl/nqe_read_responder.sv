@@ -8,15 +8,17 @@ module nqe_read_responder #(
   input  logic [TRACKER_DEPTH-1:0]              entry_active,
   input  logic [TRACKER_DEPTH-1:0]              entry_prp,
   input  logic [TRACKER_DEPTH-1:0][7:0]         entry_block,
-  input  logic [TRACKER_DEPTH-1:0][1:0]         entry_start_slot,
-  input  logic [TRACKER_DEPTH-1:0][1:0]         entry_last_slot,
+  input  logic [TRACKER_DEPTH-1:0][3:0]         entry_beats,
   input  logic [TRACKER_DEPTH-1:0][3:0]         entry_granted,
   input  logic [TRACKER_DEPTH-1:0][TRACKER_DEPTH-1:0] entry_older,
   input  logic [TRACKER_DEPTH-1:0]              kill,
   output logic [TRACKER_DEPTH-1:0]              grant,
-  output logic [1:0]                            grant_slot,
+  output logic [TRACKER_DEPTH*4-1:0]            grant_beat,
   output logic [TRACKER_DEPTH-1:0]              hazard,
   output logic [TRACKER_DEPTH-1:0]              blocked,
+
+  input  logic [TRACKER_DEPTH-1:0]              alloc_entry,
+  input  logic [7:0]                            alloc_block,
 
   input  logic                                  build_wr_valid,
   input  logic                                  build_wr_prp,
@@ -24,10 +26,18 @@ module nqe_read_responder #(
   input  logic [7:0]                            build_wr_addr,
   input  logic [255:0]                          build_wr_data,
   output logic                                  build_wr_accept,
+  input  logic                                  build_wr_valid_next,
+  input  logic                                  build_wr_load,
+  input  logic                                  build_wr_load_prp,
+  input  logic [1:0]                            build_wr_load_bank,
+  input  logic [7:0]                            build_wr_load_addr,
 
   input  logic [3:0]                            busy_valid,
   input  logic [3:0]                            busy_prp,
   input  logic [3:0][8:0]                       busy_index,
+  input  logic [3:0]                            busy_valid_next,
+  input  logic [3:0]                            busy_load,
+  input  logic [3:0][8:0]                       busy_load_index,
 
   output logic [5:0]                            bank_ce,
   output logic [5:0]                            bank_we,
@@ -44,10 +54,6 @@ module nqe_read_responder #(
   logic control_clk;
   logic write_data_clk;
 
-  logic [1:0] start;
-  logic [1:0] last;
-  logic [7:0] block;
-  logic [8:0] member;
   logic [3:0] in_range;
   logic [3:0] done;
   logic [3:0] remaining;
@@ -82,7 +88,22 @@ module nqe_read_responder #(
   logic refused_last;
   logic use_preferred;
 
+  logic write_offered;
+  logic [5:0] write_banks;
+  logic [5:0] load_banks;
+  logic [2:0] write_match [DEPTH];
+  logic [2:0] write_match_next [DEPTH];
+  logic [3:0][2:0] busy_match [DEPTH];
+  logic [3:0][2:0] busy_match_next [DEPTH];
+  logic [2:0] load_alloc_match;
+  logic [2:0] stay_alloc_match;
+  logic [2:0] load_entry_match;
+  logic [2:0] busy_load_alloc_match [4];
+  logic [2:0] busy_stay_alloc_match [4];
+  logic [2:0] busy_load_entry_match;
+
   logic grant_any;
+  logic [1:0] grant_slot;
 
   logic grant_stage_valid;
   logic [DEPTH-1:0] grant_stage_onehot;
@@ -112,13 +133,81 @@ module nqe_read_responder #(
     .gated_clk   (control_clk)
   );
 
+  // hazard flags, one cycle ahead
+  // every entry is compared with the builder's write and busy set one cycle
+  // early, on the next state of both, and the result is kept in flops beside
+  // the grant logic, so the grant cycle starts from flops north of the macros
+  // a flag carries its member's valid bit, which lets a flag that is not
+  // reloaded stay exact while its member and its entry are unchanged
+  // match bits are {slot, upper half, lower half}
+  function automatic logic [2:0] write_compare(logic [7:0] block, logic prp, logic upper, logic [7:0] addr);
+    write_compare = {prp & (addr[7:1] == block[6:0]), ~prp & upper & (addr == block), ~prp & ~upper & (addr == block)};
+  endfunction
+
+  function automatic logic [2:0] busy_compare(logic [7:0] block, logic [8:0] index);
+    busy_compare = {index[6:0] == block[6:0], index[0] & (index[8:1] == block), ~index[0] & (index[8:1] == block)};
+  endfunction
+
+  function automatic logic [5:0] bank_decode(logic prp, logic [1:0] bank);
+    bank_decode = prp ? {bank[0], ~bank[0], 4'b0000} : {2'b00, 4'b0001 << bank};
+  endfunction
+
+  assign load_banks = bank_decode(build_wr_load_prp, build_wr_load_bank);
+  assign load_alloc_match = write_compare(alloc_block, build_wr_load_prp, build_wr_load_bank[1], build_wr_load_addr);
+  assign stay_alloc_match = write_compare(alloc_block, build_wr_prp, build_wr_bank[1], build_wr_addr);
+
+  always_comb begin
+    for (int m = 0; m < 4; m++) begin
+      busy_load_alloc_match[m] = busy_compare(alloc_block, busy_load_index[m]);
+      busy_stay_alloc_match[m] = busy_compare(alloc_block, busy_index[m]);
+    end
+  end
+
+  always_comb begin
+    for (int e = 0; e < DEPTH; e++) begin
+      load_entry_match = write_compare(entry_block[e], build_wr_load_prp, build_wr_load_bank[1], build_wr_load_addr);
+      if (!build_wr_valid_next) begin
+        write_match_next[e] = 3'b000;
+      end else if (build_wr_load) begin
+        write_match_next[e] = alloc_entry[e] ? load_alloc_match : load_entry_match;
+      end else begin
+        write_match_next[e] = alloc_entry[e] ? stay_alloc_match : write_match[e];
+      end
+      for (int m = 0; m < 4; m++) begin
+        busy_load_entry_match = busy_compare(entry_block[e], busy_load_index[m]);
+        if (!busy_valid_next[m]) begin
+          busy_match_next[e][m] = 3'b000;
+        end else if (busy_load[m]) begin
+          busy_match_next[e][m] = alloc_entry[e] ? busy_load_alloc_match[m] : busy_load_entry_match;
+        end else begin
+          busy_match_next[e][m] = alloc_entry[e] ? busy_stay_alloc_match[m] : busy_match[e][m];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge control_clk) begin
+    write_offered <= build_wr_valid_next;
+    if (!build_wr_valid_next) begin
+      write_banks <= '0;
+    end else if (build_wr_load) begin
+      write_banks <= load_banks;
+    end
+    for (int e = 0; e < DEPTH; e++) begin
+      write_match[e] <= write_match_next[e];
+      for (int m = 0; m < 4; m++) begin
+        busy_match[e][m] <= busy_match_next[e][m];
+      end
+    end
+  end
+
   // bank arbitration against the builder
   // the accept comes from registers alone, and the builder waits once after a
   // read found no bank at all because of its write, never two cycles in a row
-  assign request_bank = build_wr_prp ? {build_wr_bank[0], ~build_wr_bank[0], 4'b0000} : {2'b00, 4'b0001 << build_wr_bank};
-  assign build_wr_accept = build_wr_valid & (refused_last | ~|(request_bank & read_first));
-  assign write_block = request_bank & {6{build_wr_accept}};
-  assign refused_bank = request_bank & {6{build_wr_valid & ~build_wr_accept}};
+  assign request_bank = bank_decode(build_wr_prp, build_wr_bank);
+  assign build_wr_accept = write_offered & (refused_last | ~|(write_banks & read_first));
+  assign write_block = write_banks & {6{build_wr_accept}};
+  assign refused_bank = write_banks & {6{write_offered & ~build_wr_accept}};
 
   // beats of each entry that may be read now
   // the beats of a chunk are read in any order, so that a chunk not yet begun
@@ -128,28 +217,17 @@ module nqe_read_responder #(
   // words read so far are the whole old entry until then
   always_comb begin
     for (int e = 0; e < DEPTH; e++) begin
-      start = entry_start_slot[e];
-      last = entry_last_slot[e];
-      block = entry_block[e];
+      in_range = entry_beats[e];
       done = entry_granted[e];
-      for (int b = 0; b < 4; b++) begin
-        in_range[b] = (2'(b) >= start) && (2'(b) <= last);
-      end
       remaining = in_range & ~done;
       busy_half = '0;
       busy_slot = 1'b0;
       for (int m = 0; m < 4; m++) begin
-        member = busy_index[m];
-        if (busy_valid[m] && busy_prp[m] && member[6:0] == block[6:0]) begin
-          busy_slot = 1'b1;
-        end
-        if (busy_valid[m] && !busy_prp[m] && member[8:1] == block) begin
-          busy_half[member[0]] = 1'b1;
-        end
+        busy_slot = busy_slot | (busy_prp[m] & busy_match[e][m][2]);
+        busy_half = busy_half | ({2{~busy_prp[m]}} & busy_match[e][m][1:0]);
       end
-      write_slot = build_wr_accept & build_wr_prp & (build_wr_addr[7:1] == block[6:0]);
-      write_half[0] = build_wr_accept & ~build_wr_prp & (build_wr_addr == block) & ~build_wr_bank[1];
-      write_half[1] = build_wr_accept & ~build_wr_prp & (build_wr_addr == block) & build_wr_bank[1];
+      write_slot = build_wr_accept & write_match[e][2];
+      write_half = {2{build_wr_accept}} & write_match[e][1:0];
       begun_half = {|(in_range[3:2] & done[3:2]), |(in_range[1:0] & done[1:0])};
       left_half = {|remaining[3:2], |remaining[1:0]};
       within_half = {|in_range[3:2], |in_range[1:0]};
@@ -191,7 +269,7 @@ module nqe_read_responder #(
     for (int m = 0; m < 6; m++) begin
       if (reset) begin
         read_first[m] <= 1'b0;
-      end else if (build_wr_valid && request_bank[m]) begin
+      end else if (write_offered && write_banks[m]) begin
         if (read_first[m]) begin
           read_first[m] <= 1'b0;
         end else if (read_want[m] && !(|eligible)) begin
@@ -205,7 +283,7 @@ module nqe_read_responder #(
     if (reset) begin
       refused_last <= 1'b0;
     end else begin
-      refused_last <= build_wr_valid & ~build_wr_accept;
+      refused_last <= write_offered & ~build_wr_accept;
     end
   end
 
@@ -254,6 +332,7 @@ module nqe_read_responder #(
     grant_slot = '0;
     for (int e = 0; e < DEPTH; e++) begin
       grant_slot = grant_slot | ({2{grant[e]}} & pick_index[e]);
+      grant_beat[e*4 +: 4] = {4{grant[e]}} & (4'b0001 << pick_index[e]);
     end
   end
 
@@ -393,6 +472,14 @@ module nqe_read_responder #(
       assert ((grant & (grant - 1'b1)) == '0);
       assert ((grant & ~entry_active) == '0);
       assert (!(grant_stage_valid && write_valid && (grant_stage_bank & write_bank) != '0));
+      assert (write_offered == build_wr_valid);
+      assert (write_banks == (request_bank & {6{build_wr_valid}}));
+      for (int e = 0; e < DEPTH; e++) begin
+        assert (write_match[e] == (write_compare(entry_block[e], build_wr_prp, build_wr_bank[1], build_wr_addr) & {3{build_wr_valid}}));
+        for (int m = 0; m < 4; m++) begin
+          assert (busy_match[e][m] == (busy_compare(entry_block[e], busy_index[m]) & {3{busy_valid[m]}}));
+        end
+      end
     end
   end
 

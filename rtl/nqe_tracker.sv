@@ -6,6 +6,7 @@ module nqe_tracker #(
   input  logic                                  scan_en,
 
   input  logic                                  alloc_valid,
+  output logic [TRACKER_DEPTH-1:0]              alloc_entry,
   input  logic                                  alloc_link,
   input  logic                                  alloc_ur,
   input  logic                                  alloc_prp,
@@ -35,10 +36,11 @@ module nqe_tracker #(
   output logic [TRACKER_DEPTH-1:0]              entry_active,
   output logic [TRACKER_DEPTH-1:0]              entry_prp,
   output logic [TRACKER_DEPTH-1:0][7:0]         entry_block,
+  output logic [TRACKER_DEPTH-1:0][3:0]         entry_beats,
   output logic [TRACKER_DEPTH-1:0][3:0]         entry_granted,
   output logic [TRACKER_DEPTH-1:0][TRACKER_DEPTH-1:0] entry_older,
   input  logic [TRACKER_DEPTH-1:0]              grant,
-  input  logic [1:0]                            grant_slot,
+  input  logic [TRACKER_DEPTH*4-1:0]            grant_beat,
   input  logic [TRACKER_DEPTH-1:0]              hazard,
   input  logic [TRACKER_DEPTH-1:0]              blocked,
   output logic [TRACKER_DEPTH-1:0]              kill,
@@ -83,11 +85,11 @@ module nqe_tracker #(
   logic [DEPTH-1:0] chain;
   logic [3:0] age [SLOTS];
   logic [3:0] granted [DEPTH];
-  logic [3:0] in_range [DEPTH];
   logic [DEPTH-1:0] ancestor [DEPTH];
 
   logic [DEPTH*DEPTH-1:0] older_pair;
   wire [HEADER_WIDTH-1:0] header_q [DEPTH];
+  wire [3:0] beats_q [DEPTH];
   wire [255:0] slot_q [SLOTS];
   logic [DEPTH-1:0] header_tail;
 
@@ -104,6 +106,7 @@ module nqe_tracker #(
   logic [DEPTH-1:0] self_grant;
   logic [1:0] alloc_start;
   logic [1:0] alloc_last;
+  logic [3:0] alloc_beats;
   logic [4:0] free_count;
   logic [GROUPS-1:0][2:0] group_count;
 
@@ -122,8 +125,17 @@ module nqe_tracker #(
   end
 
   assign alloc = free_pick & {DEPTH{alloc_valid}};
+  assign alloc_entry = alloc;
   assign alloc_start = alloc_ur ? 2'd0 : alloc_word[1:0];
   assign alloc_last = alloc_ur ? 2'd0 : alloc_last_slot;
+
+  // beat slots of the chunk, kept as a mask so that the grant cycle does not
+  // decode the first and last slot
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      alloc_beats[b] = (2'(b) >= alloc_start) && (2'(b) <= alloc_last);
+    end
+  end
 
   // age order, kept as the upper triangle
   // bit i * DEPTH + j with i < j is set while entry i is older than entry j
@@ -161,9 +173,8 @@ module nqe_tracker #(
     for (int e = 0; e < DEPTH; e++) begin
       for (int b = 0; b < 4; b++) begin
         granted[e][b] = age[e*4+b][0];
-        in_range[e][b] = (2'(b) >= entry_start_slot[e]) && (2'(b) <= entry_last_slot[e]);
       end
-      all_granted[e] = (in_range[e] & ~granted[e]) == 4'b0000;
+      all_granted[e] = (beats_q[e] & ~granted[e]) == 4'b0000;
       drop[e] = valid[e] & ~rest[e] & |(ancestor[e] & hold_pulse);
       entry_active[e] = valid[e] & ~rest[e] & ~entry_ur[e] & ~held[e] & ~all_granted[e] & ~drop[e];
       self_grant[e] = valid[e] & entry_ur[e] & ~granted[e][0];
@@ -274,7 +285,7 @@ module nqe_tracker #(
       for (int b = 0; b < 4; b++) begin
         if (alloc[e] | hold[e]) begin
           age[e*4+b] <= 4'b0000;
-        end else if ((grant[e] && grant_slot == 2'(b)) || (self_grant[e] && b == 0)) begin
+        end else if (grant_beat[e*4+b] || (self_grant[e] && b == 0)) begin
           age[e*4+b] <= 4'b0001;
         end else begin
           age[e*4+b] <= {age[e*4+b][2:0], age[e*4+b][0]};
@@ -312,7 +323,7 @@ module nqe_tracker #(
       for (int b = 0; b < 4; b++) begin
         if (alloc[e] | kill[e]) begin
           landed[e*4+b] <= 1'b0;
-        end else if (grant[e] && grant_slot == 2'(b)) begin
+        end else if (grant_beat[e*4+b]) begin
           landed[e*4+b] <= 1'b0;
         end else if (land_slot[e*4+b]) begin
           landed[e*4+b] <= 1'b1;
@@ -334,12 +345,15 @@ module nqe_tracker #(
       );
 
       logic [HEADER_WIDTH-1:0] header;
+      logic [3:0] beats;
 
       always_ff @(posedge header_clk) begin
         header <= {alloc_ur, alloc_prp, alloc_tail, alloc_word[9:2], alloc_start, alloc_last, alloc_lower_address, alloc_end_lane, alloc_remaining, alloc_dwords, alloc_requester_id, alloc_tag};
+        beats <= alloc_beats;
       end
 
       assign header_q[g] = header;
+      assign beats_q[g] = beats;
     end
   endgenerate
 
@@ -347,6 +361,7 @@ module nqe_tracker #(
     for (int e = 0; e < DEPTH; e++) begin
       {entry_ur[e], entry_prp[e], header_tail[e], entry_block[e], entry_start_slot[e], entry_last_slot[e], entry_lower_address[e], entry_end_lane[e], entry_remaining[e], entry_dwords[e], entry_requester_id[e], entry_tag[e]} = header_q[e];
       entry_granted[e] = granted[e];
+      entry_beats[e] = beats_q[e];
       entry_pickable[e] = valid[e] & ~rest[e] & ~started[e] & ~|ancestor[e];
     end
   end
