@@ -315,6 +315,51 @@
     foreach (held[i]) wait_packet_done(held[i]);
     foreach (fill[i]) wait_packet_done(fill[i]);
     settle();
+
+    // both halves of a block under four descriptors in a row
+    // Queues 1 and 2 take them in turn from tails of equal parity, so that each half of a block is busy
+    // once under a descriptor that follows an even number of others and once under one that follows an
+    // odd number. A read of the other half goes first, then reads of the busy half fill every tracker
+    // entry.
+    if (model.sq_tail[1] % 2 != model.sq_tail[2] % 2) begin
+      d = make_descriptor(rng, 2, 0, 0, iop.tag_next[2]);
+      iop.taken(d);
+      iop.scripted.push_back(d);
+      wait_descriptors_out();
+      wait_cycles(8);
+    end
+    for (int n = 0; n < 4; n++) begin
+      int q = n % 2 + 1;
+      int entry = model.sq_tail[q];
+      cq_packet other = script_read(q * 512 + (entry ^ 1) * 16, 16);
+      d = make_descriptor(rng, q, 1, 1, iop.tag_next[q]);
+      d.hold_after = 0;
+      desc_hold = 1;
+      iop.taken(d);
+      iop.scripted.push_back(d);
+      while (d.sent == 0) @(tick);
+      wait_cycles(4);
+      send_packet(other);
+      wait_packet_done(other, 100);
+      if (other.first_beat_time < 0)
+        report_error($sformatf("hazard: read of queue %0d entry %0d waited while only entry %0d was busy", q,
+                               entry ^ 1, entry));
+      fill_tracker(q * 512 + entry * 16, fill, taken);
+      if (taken - 1 != depth)
+        report_error($sformatf("hazard: %0d reads of busy queue %0d entry %0d taken, expected %0d and one waiting",
+                               taken, q, entry, depth));
+      wait_cycles(40);
+      foreach (fill[i])
+        if (fill[i].first_beat_time >= 0)
+          report_error($sformatf("hazard: read %0d of queue %0d entry %0d completed while its descriptor was held after beat 0",
+                                 i, q, entry));
+      desc_hold = 0;
+      foreach (fill[i]) wait_packet_done(fill[i]);
+      wait_descriptors_out();
+      wait_cycles(8);
+    end
+
+    settle();
     check_quiet_registers("hazard");
     finish_run();
   endtask
@@ -1445,6 +1490,40 @@
     foreach (held[i]) wait_packet_done(held[i]);
   endtask
 
+  // a lone read that wins its bank from a builder write, and a read of the entry that the write goes to,
+  // offered the given number of cycles after the lone read
+  task automatic waiting_write_trial(int bank, int offset, int delay);
+    descriptor d;
+    int entry;
+    int beat = bank_beat(bank);
+    int first = offset + delay < offset ? offset + delay : offset;
+    int last = offset + delay > offset ? offset + delay : offset;
+    cq_packet lone = bank_read(bank);
+    cq_packet written;
+    hold_descriptor(bank_queue, bank, d, entry);
+    bank_queue = bank_queue % 13 + 1;
+    written = script_read(d.queue * 512 + entry * 16, 16);
+    if (first > 0) first = 0;
+    if (last < 0) last = 0;
+    for (int t = first; t <= last; t++) begin
+      if (t == 0 && beat == 0) iop.scripted.push_back(d);
+      if (t == 0 && beat != 0) desc_hold = 0;
+      if (t == offset) send_packet(lone);
+      if (t == offset + delay) send_packet(written);
+      if (t < last) @(tick);
+    end
+    wait_packet_done(lone);
+    wait_packet_done(written);
+    wait_descriptors_out();
+    wait_cycles(8);
+    if (written.first_beat_time < 0)
+      report_error($sformatf("banks: read of queue %0d entry %0d, %0d cycles after a read in bank %0d, returned nothing",
+                             d.queue, entry, delay, bank));
+    else if (written.accept_time > d.beat_time[0] && written.first_beat_time <= d.beat_time[d.beats.size() - 1])
+      report_error($sformatf("banks: read of queue %0d entry %0d, %0d cycles after a read in bank %0d, returned before the last descriptor beat",
+                             d.queue, entry, delay, bank));
+  endtask
+
   // bank arbitration against the builder, and uncontended reads in every tracker entry
   task automatic run_banks();
     descriptor d;
@@ -1584,6 +1663,18 @@
           if (list.returned[k] != whole.beats[2 + k / 8][(k % 8) * 32 +: 32])
             report_error($sformatf("banks: list dword %0d of slot %0d reads %08h after two words waited", k, slot,
                                    list.returned[k]));
+      end
+    end
+
+    // reads of the entry behind a waiting write, offered in the cycles around the wait
+    // The first trial of each pair leaves the bank to the next lone read, which then makes the builder's
+    // write wait.
+    for (int bank = 0; bank < 4; bank++) begin
+      int beat = bank_beat(bank);
+      if (meet[beat] == -100) continue;
+      for (int delay = -2; delay <= 3; delay++) begin
+        bank_trial(bank, offset[beat], 0, latency, measured);
+        waiting_write_trial(bank, offset[beat], delay);
       end
     end
 

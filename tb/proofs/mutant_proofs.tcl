@@ -1,15 +1,16 @@
 # usage: tclsh tb/proofs/mutant_proofs.tcl ?build_folder? ?case | proof ...?
 #
 # Proofs for the surviving mutants, under the functional mode and the clock relation of the
-# specification, from a start of zeros and for every input sequence. The regs and cq_monitor
-# proofs pair a module with a copy that carries the mutant and find no sequence that tells them
-# apart at the compared outputs. The read_responder proof runs both responders in lockstep on one
-# tracker and finds no cycle in which their outputs differ. The tracker proof asks whether the
-# completion output register can take a buffer slot in a cycle that ends with a landing in that
-# slot, which is the only way in which a slot written half a cycle early could be seen. It is
-# proved by k-induction with the invariants that its wrapper states, and it assumes that no read
-# chunk ends in a lower beat slot than it starts, which the chunk_slots proof shows on the decoder
-# for every input sequence.
+# specification, from a start of zeros and for every input sequence. The regs and cq_monitor proofs
+# pair a module with a copy that carries the mutant and find no sequence that tells them apart at
+# the compared outputs. The read_responder proof runs both responders in lockstep on one tracker and
+# finds no cycle in which their outputs differ, by k-induction with the register agreement that its
+# wrapper states and the builder's registers rebuilt from its next-state outputs. The tracker proof
+# asks whether the completion output register can take a buffer slot in a cycle that ends with a
+# landing in that slot, which is the only way in which a slot written half a cycle early could be
+# seen. It is proved by k-induction with the invariants that its wrapper states, and it assumes that
+# no read chunk ends in a lower beat slot than it starts, which the chunk_slots proof shows on the
+# decoder for every input sequence.
 # With "case", a mutant that changes register read data replaces the regs mutant, the completion
 # start rule lets a chunk leave one edge early, and the decoder drops the clamp of a chunk's last
 # slot at the block boundary. The run passes only when each of these three proofs fails.
@@ -57,11 +58,10 @@ if {$case} {
   set regs_change [list "response_rdata <= request_write ? 32'd0 : read_value;" \
                         "response_rdata <= request_write ? 32'd0 : read_value ^ 32'd1;"]
 }
-set reduce {&get -n; &scl; &lcorr; &scorr; &put;}
 set jobs [list \
   read_responder {nqe_tracker nqe_read_responder} nqe_read_responder \
     [list "(!entry_prp\[e\] && refused_bank\[b\])" "(!(entry_prp\[e\] | (e == 11 && b == 0)) && refused_bank\[b\])"] \
-    responder_lockstep - "abc $reduce pdr" \
+    responder_lockstep - "smtbmc yices" \
   regs {nqe_regs_axil nqe_regs} nqe_regs $regs_change regs_proof {nqe_regs u_regs} "abc scorr; pdr" \
   tracker {nqe_tracker nqe_read_responder nqe_cpl_gen} - {} slot_read_proof - "smtbmc yices" \
   cq_monitor {nqe_cq_monitor} nqe_cq_monitor [list "(out_load | reset)" "(out_load)"] \

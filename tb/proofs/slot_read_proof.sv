@@ -124,7 +124,29 @@ module slot_read_proof #(
   logic [TRACKER_DEPTH-1:0][3:0]         entry_granted;
   logic [TRACKER_DEPTH-1:0][TRACKER_DEPTH-1:0] entry_older;
   logic [TRACKER_DEPTH-1:0]              grant;
-  logic [1:0]                            grant_slot;
+  logic [TRACKER_DEPTH*4-1:0]            grant_beat;
+  logic [TRACKER_DEPTH-1:0][3:0]         entry_beats;
+  logic [TRACKER_DEPTH-1:0]              alloc_entry;
+  logic [7:0]                            alloc_block;
+  logic                                  build_wr_valid_next;
+  logic                                  build_wr_load;
+  logic                                  build_wr_load_prp;
+  logic [1:0]                            build_wr_load_bank;
+  logic [7:0]                            build_wr_load_addr;
+  logic [3:0]                            busy_valid_next;
+  logic [3:0]                            busy_load;
+  logic [3:0][8:0]                       busy_load_index;
+
+  // the builder's registers take a new value at every edge
+  assign alloc_block = alloc_word[9:2];
+  assign build_wr_valid_next = build_wr_valid_in;
+  assign build_wr_load = 1'b1;
+  assign build_wr_load_prp = build_wr_prp_in;
+  assign build_wr_load_bank = build_wr_bank_in;
+  assign build_wr_load_addr = build_wr_addr_in;
+  assign busy_valid_next = busy_valid_in;
+  assign busy_load = 4'b1111;
+  assign busy_load_index = busy_index_in;
   logic [TRACKER_DEPTH-1:0]              hazard;
   logic [TRACKER_DEPTH-1:0]              blocked;
   logic [TRACKER_DEPTH-1:0]              kill;
@@ -213,6 +235,15 @@ module slot_read_proof #(
         assert (!entry_ur[s / 4] || entry_last_slot[s / 4] == 2'd0);
         if (2'(s % 4) < entry_start_slot[s / 4] || 2'(s % 4) > entry_last_slot[s / 4]) begin
           assert (slot_age[s] == 4'b0000);
+        end
+      end
+    end
+
+    // the beat mask is the header's first and last slot
+    for (int e = 0; e < TRACKER_DEPTH; e++) begin
+      if (u_tracker.valid[e]) begin
+        for (int b = 0; b < 4; b++) begin
+          assert (entry_beats[e][b] == (2'(b) >= entry_start_slot[e] && 2'(b) <= entry_last_slot[e]));
         end
       end
     end
