@@ -410,7 +410,9 @@ module nqe_builder (
   end
 
   // busy set of the next cycle, for the read responder's hazard flags
-  // a member is loaded in the cycle that starts its command, and in reset
+  // a member loads only in the cycle that starts its command. reset stays out
+  // of the load and its index because it arrives late and the index feeds the
+  // responder's compares. a member is never valid in reset, so its flags clear.
   logic [1:0] cmd_start;
   logic [1:0] cmd_valid_next;
   logic [1:0] cmd_list_next;
@@ -424,8 +426,8 @@ module nqe_builder (
   end
 
   assign busy_valid_next = {cmd_valid_next[1] & cmd_list_next[1], cmd_valid_next[1], cmd_valid_next[0] & cmd_list_next[0], cmd_valid_next[0]};
-  assign busy_load = {{2{cmd_start[1] | reset}}, {2{cmd_start[0] | reset}}};
-  assign busy_load_index = reset ? '0 : {2{{2'b00, slot_next}, {port_queue, port_entry}}};
+  assign busy_load = {{2{cmd_start[1]}}, {2{cmd_start[0]}}};
+  assign busy_load_index = {2{{2'b00, slot_next}, {port_queue, port_entry}}};
 
   // control registers
   always_ff @(posedge ctrl_clk) begin

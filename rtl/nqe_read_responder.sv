@@ -88,8 +88,8 @@ module nqe_read_responder #(
   logic refused_last;
   logic use_preferred;
 
-  logic write_offered;
-  logic [5:0] write_banks;
+  logic offer_valid;
+  logic [5:0] offer_banks;
   logic [5:0] load_banks;
   logic [2:0] write_match [DEPTH];
   logic [2:0] write_match_next [DEPTH];
@@ -187,11 +187,11 @@ module nqe_read_responder #(
   end
 
   always_ff @(posedge control_clk) begin
-    write_offered <= build_wr_valid_next;
+    offer_valid <= build_wr_valid_next;
     if (!build_wr_valid_next) begin
-      write_banks <= '0;
+      offer_banks <= '0;
     end else if (build_wr_load) begin
-      write_banks <= load_banks;
+      offer_banks <= load_banks;
     end
     for (int e = 0; e < DEPTH; e++) begin
       write_match[e] <= write_match_next[e];
@@ -205,9 +205,9 @@ module nqe_read_responder #(
   // the accept comes from registers alone, and the builder waits once after a
   // read found no bank at all because of its write, never two cycles in a row
   assign request_bank = bank_decode(build_wr_prp, build_wr_bank);
-  assign build_wr_accept = write_offered & (refused_last | ~|(write_banks & read_first));
-  assign write_block = write_banks & {6{build_wr_accept}};
-  assign refused_bank = write_banks & {6{write_offered & ~build_wr_accept}};
+  assign build_wr_accept = offer_valid & (refused_last | ~|(offer_banks & read_first));
+  assign write_block = offer_banks & {6{build_wr_accept}};
+  assign refused_bank = offer_banks & {6{offer_valid & ~build_wr_accept}};
 
   // beats of each entry that may be read now
   // the beats of a chunk are read in any order, so that a chunk not yet begun
@@ -269,7 +269,7 @@ module nqe_read_responder #(
     for (int m = 0; m < 6; m++) begin
       if (reset) begin
         read_first[m] <= 1'b0;
-      end else if (write_offered && write_banks[m]) begin
+      end else if (offer_valid && offer_banks[m]) begin
         if (read_first[m]) begin
           read_first[m] <= 1'b0;
         end else if (read_want[m] && !(|eligible)) begin
@@ -283,7 +283,7 @@ module nqe_read_responder #(
     if (reset) begin
       refused_last <= 1'b0;
     end else begin
-      refused_last <= write_offered & ~build_wr_accept;
+      refused_last <= offer_valid & ~build_wr_accept;
     end
   end
 
@@ -472,8 +472,8 @@ module nqe_read_responder #(
       assert ((grant & (grant - 1'b1)) == '0);
       assert ((grant & ~entry_active) == '0);
       assert (!(grant_stage_valid && write_valid && (grant_stage_bank & write_bank) != '0));
-      assert (write_offered == build_wr_valid);
-      assert (write_banks == (request_bank & {6{build_wr_valid}}));
+      assert (offer_valid == build_wr_valid);
+      assert (offer_banks == (request_bank & {6{build_wr_valid}}));
       for (int e = 0; e < DEPTH; e++) begin
         assert (write_match[e] == (write_compare(entry_block[e], build_wr_prp, build_wr_bank[1], build_wr_addr) & {3{build_wr_valid}}));
         for (int m = 0; m < 4; m++) begin

@@ -151,7 +151,9 @@ module builder_next_proof (
       assert (build_wr_addr == (past_load ? past_load_addr : past_addr));
       assert (busy_valid == past_busy_valid_next);
       for (int m = 0; m < 4; m++) begin
-        assert (busy_index[m] == (past_busy_load[m] ? past_busy_load_index[m] : past_busy_index[m]));
+        if (busy_valid[m]) begin
+          assert (busy_index[m] == (past_busy_load[m] ? past_busy_load_index[m] : past_busy_index[m]));
+        end
       end
     end
 

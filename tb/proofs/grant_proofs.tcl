@@ -67,7 +67,8 @@ set defects [dict create \
   nqe_read_responder [list "write_match_next\[e\] = alloc_entry\[e\] ? stay_alloc_match : write_match\[e\];" \
                            "write_match_next\[e\] = write_match\[e\];"] \
   nqe_tracker [list "(2'(b) <= alloc_last);" "(2'(b) <= alloc_last_slot);"] \
-  nqe_builder [list "assign busy_load_index = reset ? '0 : " "assign busy_load_index = "]]
+  nqe_builder [list "assign busy_load = {{2{cmd_start\[1\]}}, {2{cmd_start\[0\]}}};" \
+                    "assign busy_load = {{2{cmd_start\[0\]}}, {2{cmd_start\[1\]}}};"]]
 
 set failed 0
 foreach {name module wrapper parameters start checks} $jobs {

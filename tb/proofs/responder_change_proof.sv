@@ -206,8 +206,8 @@ module responder_change_proof #(
   end
 
   always_comb begin
-    assert (u_read_responder.write_offered == build_wr_valid);
-    assert (u_read_responder.write_banks == banks_reference);
+    assert (u_read_responder.offer_valid == build_wr_valid);
+    assert (u_read_responder.offer_banks == banks_reference);
     for (int e = 0; e < DEPTH; e++) begin
       assert (u_read_responder.write_match[e] == write_reference[e]);
       assert (u_read_responder.busy_match[e] == busy_reference[e]);

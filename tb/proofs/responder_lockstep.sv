@@ -174,16 +174,16 @@ module responder_lockstep #(
   // write banks as the builder's registers give them
   // At most one bank of a kind can then be refused, which the mutant's bank choice relies on.
   always_comb begin
-    assert (u_design.write_offered == build_wr_valid);
-    assert (u_design.write_banks == (u_design.request_bank & {6{build_wr_valid}}));
+    assert (u_design.offer_valid == build_wr_valid);
+    assert (u_design.offer_banks == (u_design.request_bank & {6{build_wr_valid}}));
   end
 
   // registers of both responders
   // They agree except for the continuation flag of entry 11, which the mutant may also set when it
   // grants the entry's last beat. That entry is not active in the next cycle, so the flag is not used.
   always_comb begin
-    assert (u_mutant.write_offered == u_design.write_offered);
-    assert (u_mutant.write_banks == u_design.write_banks);
+    assert (u_mutant.offer_valid == u_design.offer_valid);
+    assert (u_mutant.offer_banks == u_design.offer_banks);
     for (int e = 0; e < TRACKER_DEPTH; e++) begin
       if (loaded) begin
         assert (u_mutant.write_match[e] == u_design.write_match[e]);
