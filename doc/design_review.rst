@@ -1,7 +1,7 @@
 Design review
 =============
 
-The specification was reviewed before design work by readers who had no part in it and were given only the requirements and the specification. Each case below was worked through step by step and shown to fail before it was accepted. The specification carries every fix. R10 to R12 were found afterwards by reading the specification against its own reset and command identifier rules, and M1 to M3 by the protocol model of the queues (Murphi), which keeps each rule switchable so that its counterexample can be replayed.
+The specification was reviewed before design work by readers who had no part in it and were given only the requirements and the specification. Each case below was worked through step by step and shown to fail before it was accepted. The specification carries every fix. R10 to R12 were found afterwards by reading the specification against its own reset and command identifier rules, and M1 to M3 by the protocol model of the queues (Murphi), which keeps each rule switchable so that its counterexample can be replayed. L1 was found in layout. Its fix changes no behaviour at the ports, and the change was reviewed against the requirements and the specification by a reader who had not seen it before.
 
 .. list-table::
    :header-rows: 1
@@ -88,7 +88,7 @@ The specification was reviewed before design work by readers who had no part in 
      - No change in the block. Integration states the IOP's duty to keep taking CQEs while a descriptor waits.
      - protocol model, which deadlocks with the rule switched off.
    * - L1
-     - The beat grant and the hazard check do not fit one cycle after routing. In route-4, at SS in func mode, 238 endpoints miss setup by up to 64.1 ps (7,678 ps in total). The worst path starts at the builder's write bank register south of the macros, forms the write accept, compares the write and the busy set with every tracker entry, chooses the beat and ends at a beat slot's grant age register (u_tracker.age[5][2]), with 934 ps of logic that the ECO stage had already sized. Paths from the entry headers into the same registers miss by almost as much.
+     - The beat grant and the hazard check do not fit one cycle after routing. In route-4, at SS in func mode, 238 endpoints miss setup by up to 64.1 ps (7,678 ps in total). The worst path starts at the builder's write bank register, placed in a channel 7 um inside the north edge of the macro band, forms the write accept, compares the write and the busy set with every tracker entry, chooses the beat and ends at a beat slot's grant age register (u_tracker.age[5][2]), with 934 ps of logic that the ECO stage had already sized. Paths from the entry headers into the same registers miss by almost as much.
      - high
-     - The compares are made one cycle early and kept in flops beside the grant logic. The builder publishes the next state of its write register and busy set, the tracker publishes its allocation, and the read responder registers, for each entry, its match with the write and with each busy member, together with copies of the write's valid bit and banks. The tracker keeps each chunk's beat slots as a mask, and the responder hands it the granted beat slot in place of the slot number. The grant and the hazard check on the addressed entry still resolve in the same cycle, and the grant cycle now starts from flops north of the macros. In synthesis at TRACKER_DEPTH 14, timed at SS without wires, the worst path into the grant age registers falls from 753.5 ps (27 gates and 6 buffers) to 573.6 ps (23 gates and 3 buffers). The block grows by 1,200 cells to 73,553, and 189 of the new cells are flip-flops.
-     - Sequential equivalence with the RTL of the freeze commit at TRACKER_DEPTH 4 (tclsh tb/proofs/grant_proofs.tcl): the tracker and the builder by PDR, the read responder by k-induction, and a case run in which each proof fails on a defect built into its module. The tracker's proof also closes at TRACKER_DEPTH 14. The read responder's assertions that each flag equals its compare, in all twelve testbench runs, whose output matches that of the frozen RTL line for line, the banks and hazard runs among them. Not yet covered by a routed run.
+     - The compares are made one cycle early and kept in flops beside the grant logic. The builder publishes the next state of its write register and busy set, the tracker publishes its allocation, and the read responder registers, for each entry, its match with the write and with each busy member, together with copies of the write's valid bit and banks. The busy members load without the reset, which arrives late, and their flags clear in reset through the members' valid bits. The tracker keeps each chunk's beat slots as a mask, and the responder hands it the granted beat slot in place of the slot number. The grant and the hazard check on the addressed entry still resolve in the same cycle. In synthesis at TRACKER_DEPTH 14, timed at SS without wires, the worst path into the grant age registers falls from 753.5 ps to 576.0 ps (20 gates and 3 buffers). The block grows by 1,462 cells to 73,815, and 189 of the new cells are flip-flops.
+     - Sequential equivalence with the RTL of the freeze commit at TRACKER_DEPTH 4 (tclsh tb/proofs/grant_proofs.tcl): the tracker and the builder by PDR, the read responder by k-induction, and a case run in which each proof fails on a defect built into its module. The tracker's proof also closes at TRACKER_DEPTH 14. The read responder's assertions that each flag equals its compare, in all twelve testbench runs, whose output matches that of the frozen RTL line for line. The hazard run holds descriptors whose entries cover both halves of a block under even and odd numbers of earlier descriptors, and the banks run offers a read of the entry being written in the cycle that the write waits.

@@ -82,7 +82,37 @@ The hazard run now holds four descriptors whose entries cover both halves of a b
 
 The mutant-proof wrappers take the new ports, and the read responder's lockstep proof rebuilds the builder's registers from its next-state outputs and runs by k-induction (PASS in 112 s; abc pdr was undecided after 33 minutes). make mutant-proofs passes (read responder, register block, tracker in 1,702 s, CQ monitor, chunk slots), and its case run fails as it must. The sign-off function checks give 28 of 30 and 19 of 20 mutants, the busy-flag mutant caught by the hazard run, and 100% of lines and 99.52% of branches.
 
+Reset term removed
+------------------
+
+The builder's busy members now load only when a command starts, and their load index no longer passes through the reset. In reset every member's next valid bit is low, which clears its flags, so the term changed nothing at the ports. The builder's equivalence proof compares a member's index only while the member is valid, and its case run swaps the two commands' loads. The read responder's write copies are renamed offer_valid and offer_banks, apart from write_valid and write_bank of the accepted write.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check, after the fix
+     - Result
+   * - equivalence with the frozen RTL at TRACKER_DEPTH 4
+     - builder by PDR (10 s) and BMC to 12 steps, tracker by PDR and BMC, read responder by k-induction at depth 4 (153 s); the case run fails all five checks
+   * - testbench, twelve runs
+     - all pass; each run's log, less the simulator's timing lines, equals that of the same testbench on the frozen RTL
+   * - read responder lockstep proof (make mutant-proofs, that proof alone)
+     - PASS
+   * - sign-off function checks (design, bench, mutants, coverage)
+     - pass; 28 of 30 and 19 of 20 mutants
+   * - synthesis at TRACKER_DEPTH 14, SS, no wires
+     - worst path into u_tracker.age 576.0 ps (20 gates and 3 buffers, from u_read_responder.read_first); frozen RTL 753.5 ps; 73,815 cells against 72,353
+   * - global placement, same flow as the frozen RTL's run
+     - WNS -39.1 ps against -72.8 ps; the worst paths now start at u_regs.u_axil.core_reset_seen and end at outputs and doorbell address registers, and none ends in u_tracker.age within the first 30
+
+The mutant check now classes an inverted compare in busy_load_alloc_match (read_responder line 148) as equivalent. That compare is used only for an entry that is allocated in the cycle that a command starts. Whether this case never arises at the ports or its wrong flag is never read was not determined.
+
+Layout trial
+------------
+
+Trial t7 took the change with the tree of run tree-5b through synthesis, placement, the clock stage and global route with the flow of commit efbbd89 and tree-5b's clock stage (3 threads). Global routing ended without overflow, and timing at SS on the global-route estimate reads WNS -67.3 ps and TNS -1,410.5 ps, against -129.4 ps and -17,074 ps for the frozen RTL with route-4's tree and -117.4 ps and -20,199 ps with tree-5b (run tree-5). The worst path now runs from a beat slot's age register into u_read_responder.grant_stage_slot, and the next are gate-clone enables in the inbound path. The trial was not detail-routed, so no figure here counts against a limit.
+
 Status
 ------
 
-The change stays on its branch until the reset term is removed and a layout run shows the paths at placement, after the tree and routed. The release's RTL is still the frozen one.
+The change is adopted with the reset term removed. Its figures after detailed routing come with the next routed run.
