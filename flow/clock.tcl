@@ -171,12 +171,14 @@ legalize
 #   leaf buffer                35
 #   gate clone and its flops   45
 #   total                     345   (limit 350), skew 50 (limit 80)
-# Route-2's region hops had a repeater halfway and one at the region node;
-# one buffer less on every path to a flop saves more than the halved wire
-# costs. The trunk and the hops may use M4 to M7 (the kit's clock layers):
-# confined to M6 and M7, the hops from the centre took the M6 tracks that
-# the SRAM read buses need across the macro band, and global routing
-# overflowed there.
+# Every region hop has a repeater midway and one at the region node. In
+# route-3 a region hop had only the node repeater, and a region nearer than
+# 60% of the hop length took a second one to hold its detour: that stage made
+# the near regions the latest and left those just beyond the threshold the
+# earliest, 113 ps apart at SS on extraction. The trunk and the hops may use
+# M4 to M7 (the kit's clock layers): confined to M6 and M7, the hops from the
+# centre took the M6 tracks that the SRAM read buses need across the macro
+# band, and global routing overflowed there.
 
 # The trunk and the hops keep the wide rule for its spacing, which lowers
 # their capacitance. The extraction rules hold one width per layer, so the
@@ -345,40 +347,49 @@ proc path_points {corners count} {
   return $points
 }
 
-# The path from the centre to a region node runs over length um, so that
-# every region sees the same wire and the same number of repeaters. A near
-# region's path detours outside the box of its two ends.
-proc hop_path {from to length repeaters} {
+# The midway repeater is the clear point whose paths to the centre and to the
+# region node add up to the hop length in two nearly equal parts, so that
+# every region sees the same wire and the same stages, however near to the
+# centre it lies. Where the macros cover the equal split, the cost weighs an
+# um of excess length like an uneven split whose square is 200 um2: on the
+# placement estimate both cost the hop about 0.6 ps. Where the centre lies in
+# the macro band, a midway repeater stays out of the band except in the
+# centre's own channel. In the channels between other macros it drew its hop
+# across the macros, where global routing either detoured it around the SRAM
+# read buses or left it on M6 alone, 20 to 50 ps off the other hops. A centre
+# south of the band, as cfg_clk's is, keeps every clear point: held out of
+# the band, its midway repeaters moved away and its tree slew rose from 98 to
+# 152 ps.
+proc midway_point {from to length} {
   lassign $from fx fy
   lassign $to tx ty
-  set direct [expr {abs($tx - $fx) + abs($ty - $fy)}]
-  set extra [expr {max(0.0, ($length - $direct) / 2.0)}]
-  set candidates [list [list $from [list $tx $fy] $to] [list $from [list $fx $ty] $to]]
-  if {$extra > 1.0} {
-    set candidates [list \
-      [list $from [list $fx [expr {max($fy, $ty) + $extra}]] [list $tx [expr {max($fy, $ty) + $extra}]] $to] \
-      [list $from [list $fx [expr {min($fy, $ty) - $extra}]] [list $tx [expr {min($fy, $ty) - $extra}]] $to] \
-      [list $from [list [expr {max($fx, $tx) + $extra}] $fy] [list [expr {max($fx, $tx) + $extra}] $ty] $to] \
-      [list $from [list [expr {min($fx, $tx) - $extra}] $fy] [list [expr {min($fx, $tx) - $extra}] $ty] $to]]
+  set step 2.0
+  set half [expr {$length / 2.0}]
+  set band_low 1e9
+  set band_high -1e9
+  foreach box [macro_boxes] {
+    set band_low [expr {min($band_low, [lindex $box 1])}]
+    set band_high [expr {max($band_high, [lindex $box 3])}]
   }
-  # the path whose repeaters need the least moving off the macros
-  set best [lindex $candidates 0]
-  set best_moved 1e9
-  foreach path $candidates {
-    set moved 0.0
-    foreach point [path_points $path $repeaters] {
-      lassign [clear_of_macros {*}$point] x y
-      set moved [expr {$moved + abs($x - [lindex $point 0]) + abs($y - [lindex $point 1])}]
-    }
-    if {$moved < $best_moved} {
-      set best $path
-      set best_moved $moved
+  set centre_in_band [expr {$fy > $band_low && $fy < $band_high}]
+  set best {}
+  set best_cost 1e9
+  for {set x [expr {min($fx, $tx) - $half}]} {$x <= max($fx, $tx) + $half} {set x [expr {$x + $step}]} {
+    for {set y [expr {min($fy, $ty) - $half}]} {$y <= max($fy, $ty) + $half} {set y [expr {$y + $step}]} {
+      set a [expr {abs($x - $fx) + abs($y - $fy)}]
+      set b [expr {abs($x - $tx) + abs($y - $ty)}]
+      set cost [expr {abs($a + $b - $length) + ($a - $b) ** 2 / 200.0}]
+      set in_band [expr {$centre_in_band && $y > $band_low && $y < $band_high && abs($x - $fx) > 10.0}]
+      if {$cost < $best_cost && !$in_band && [is_clear $x $y]} {
+        set best [list $x $y]
+        set best_cost $cost
+      }
     }
   }
   return $best
 }
 
-proc build_tree {bterm regions region_span repeaters leaf_limit leaf_span {shortest_hop 0.0}} {
+proc build_tree {bterm regions region_span leaf_limit leaf_span {shortest_hop 0.0}} {
   set name [$bterm getName]
   set port_net [$bterm getNet]
   set sinks [net_sinks $port_net]
@@ -436,31 +447,31 @@ proc build_tree {bterm regions region_span repeaters leaf_limit leaf_span {short
   foreach node $nodes {
     set longest [expr {max($longest, abs([lindex $node 0] - [lindex $centre 0]) + abs([lindex $node 1] - [lindex $centre 1]))}]
   }
-  set hop_length [expr {max($longest, $shortest_hop, $repeaters * 20.0)}]
+  set hop_length [expr {max($longest, $shortest_hop)}]
 
   set leaves 0
   set region 0
   foreach part $parts node $nodes {
     set net [add_buffer $::fanout_cell ${name}_centre_$region $trunk_end {*}$centre]
-    # A region nearer than 60% of the hop length is reached through a detour,
-    # held by one more repeater, so that it does not see the clock early.
-    set direct [expr {abs([lindex $node 0] - [lindex $centre 0]) + abs([lindex $node 1] - [lindex $centre 1])}]
-    set stages [expr {$direct < 0.6 * $hop_length ? $repeaters + 1 : $repeaters}]
-    set k 0
-    set path [hop_path $centre $node $hop_length [expr {$stages - 1}]]
-    foreach point [concat [path_points $path [expr {$stages - 1}]] [list $node]] {
-      assign_ndr -ndr clock_trunk -net [$net getName]
-      set net [add_buffer $::trunk_cell ${name}_region_${region}_repeater_$k $net {*}$point]
-      incr k
-    }
+    assign_ndr -ndr clock_trunk -net [$net getName]
+    set hop_net [add_buffer $::trunk_cell ${name}_region_${region}_repeater_0 $net {*}[midway_point $centre $node $hop_length]]
+    assign_ndr -ndr clock_trunk -net [$hop_net getName]
+    set net [add_buffer $::trunk_cell ${name}_region_${region}_repeater_1 $hop_net {*}$node]
     # An SRAM takes its inputs 50 ps after its clock edge at every corner, and
-    # holds no flop of its own. Its pin buffer hangs on the region node, one
-    # level above the leaves, so that it sees the clock about a leaf earlier
-    # than the flops that drive it, and its inputs need fewer hold buffers.
+    # holds no flop of its own. The pin buffers of a region's SRAMs hang on a
+    # repeater of their own beside the region node, on the second half of the
+    # hop, so that the SRAMs see the clock a stage ahead of the flops that
+    # drive them, and the pads below do not delay them. At the SRAM pin, the
+    # branch lengthened the hop and made the region late.
     set gated {}
+    set macro_net ""
     foreach point $part {
-      if {[string match sram_clock_buffer_* [[[lindex $point 2] getInst] getName]]} {
-        [lindex $point 2] connect $net
+      set inst [[lindex $point 2] getInst]
+      if {[string match sram_clock_buffer_* [$inst getName]]} {
+        if {$macro_net eq ""} {
+          set macro_net [add_buffer $::trunk_cell ${name}_region_${region}_macro_repeater $hop_net {*}$node]
+        }
+        [lindex $point 2] connect $macro_net
       } else {
         lappend gated $point
       }
@@ -478,18 +489,17 @@ proc build_tree {bterm regions region_span repeaters leaf_limit leaf_span {short
     puts [format "%s region %d: %d sinks, node at %.0f %.0f, %d leaves" $name $region [llength $part] {*}$node $leaf]
     incr region
   }
-  puts [format "%s: %d sinks, trunk %.0f um in %d hops to %.0f %.0f, %d regions over %.0f um each with %d repeaters, %d leaves" \
-    $name [llength $sinks] $trunk_length $hops {*}$centre [llength $parts] $hop_length $repeaters $leaves]
+  puts [format "%s: %d sinks, trunk %.0f um in %d hops to %.0f %.0f, %d regions over %.0f um each, %d leaves" \
+    $name [llength $sinks] $trunk_length $hops {*}$centre [llength $parts] $hop_length $leaves]
   return $hop_length
 }
 
 report_step "clock trees"
-set region_repeaters 1
-set hop_length [build_tree [[ord::get_db_block] findBTerm core_clk] 16 75.0 $region_repeaters 16 40.0]
+set hop_length [build_tree [[ord::get_db_block] findBTerm core_clk] 16 75.0 16 40.0]
 
 # cfg_clk's few gates lie near its centre. Its hops are drawn out to
 # core_clk's length, because the two clocks are timed against each other.
-build_tree [[ord::get_db_block] findBTerm cfg_clk] 2 90.0 $region_repeaters 16 40.0 $hop_length
+build_tree [[ord::get_db_block] findBTerm cfg_clk] 2 90.0 16 40.0 $hop_length
 legalize
 
 # port delays count from the mean register arrival once the tree exists
@@ -581,6 +591,52 @@ for {set round 0} {$round < 3} {incr round} {
   if {$changed == 0} {
     break
   }
+}
+
+# A region of a few sinks ends up to 57 ps ahead of the large ones, since its
+# node repeater drives one or two leaves instead of sixteen, and a leaf that
+# drives one gate clone is barely slowed by a smaller size. Such a region gets
+# pad buffers ahead of its node repeater, about 18 ps each at SS, up to 10 ps
+# short of the latest region.
+proc pad_region {node count cell} {
+  set block [ord::get_db_block]
+  set input [$node findITerm A]
+  set net [$input getNet]
+  set region [regsub {_repeater_1$} [$node getName] {}]
+  for {set k 0} {$k < $count} {incr k} {
+    set buffer [odb::dbInst_create $block $cell "${region}_pad_$k"]
+    [$buffer findITerm A] connect $net
+    set net [odb::dbNet_create $block "${region}_pad_${k}_net"]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation [[$node getBBox] xMin] [[$node getBBox] yMin]
+    $buffer setPlacementStatus PLACED
+  }
+  $input disconnect
+  $input connect $net
+}
+
+report_step "region balance"
+set pad_cell [find_master [first_cell {BUFx4_ASAP7_75t_SL}]]
+foreach clock {core_clk cfg_clk} {
+  set latest [stage_latest ${clock}_region_*_repeater_1]
+  set last [tcl::mathfunc::max {*}[dict values $latest]]
+  set pads 0
+  dict for {name time} $latest {
+    set count [expr {int(($last - $time - 10.0) / 18.0)}]
+    if {$count > 0} {
+      pad_region [[ord::get_db_block] findInst $name] $count $pad_cell
+      incr pads $count
+      puts [format "%s: %.1f ps against %.1f, %d pads" $name $time $last $count]
+    }
+  }
+  puts "$clock: $pads pad buffers on the region nodes"
+}
+legalize
+estimate_parasitics -placement
+foreach clock {core_clk cfg_clk} {
+  set times [lsort -real [dict values [stage_latest ${clock}_region_*_repeater_1]]]
+  puts [format "%s: region nodes end between %.1f and %.1f ps" $clock [lindex $times 0] [lindex $times end]]
 }
 
 report_step "clock tree at the slow corner (limits 350 ps insertion, 80 ps skew)"
