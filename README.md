@@ -10,7 +10,7 @@ Routed layout of run route-5 (RTL of commit 739a216, flow of commit 518a4ca): si
 
 **Status: not signed off.** Release 1.0 (commit 492243a) is the last design that `make signoff` built end to end in one go from a clean checkout with an empty build folder (run route-4, SIGNOFF OPEN). The figures below are from run route-5 of commit 518a4ca: `make signoff` in route-4's checkout brought to that commit, which reused route-4's stages up to the routed database because their inputs had not changed, and ran the new two-round ECO stage, the final stage and everything after them. Its sign-off command gave SIGNOFF FAIL, 24 checks passed, slack failed and clocks and electrical open: hold is met, and the slack class failed only because the pending row for hold had nothing left under it. That row is removed; setup, slew and the clock figures stay open, each in signoff/pending with route-5's figure. `make handoff` and `make check-handoff` followed in the same checkout and all five hand-off checks pass. runs/2026-12-26-route-5.rst gives the run in full. The commits after 518a4ca change the names that the ECO stage gives its slew buffers (commit 0201332), and records.
 
-**RTL freeze:** the RTL is frozen at commit 739a216. Later changes to the design go through the ECO flow.
+**RTL freeze:** the RTL was frozen at commit 739a216. One change followed, for the setup miss of route-4 and route-5: the per-entry match flags of the tracker grant (commits 7e5ca02 to b7979d0, design review L1), proved equivalent to the frozen RTL at its ports. Every run named above used the frozen RTL.
 
 ## Targets and results
 
@@ -45,12 +45,12 @@ The sign-off and bench figures are from route-5's sign-off run (runs/signoff.csv
 Closed: the specification, interface and design review (doc/), the protocol models (`make model`), the RTL at TRACKER_DEPTH 14, the testbench of twelve runs with its reference model and overlapping AXI4-Lite traffic, coverage and mutants in CI, proofs that the four surviving mutants cannot be seen in functional mode (`make mutant-proofs`), the derived stack and its checks, synthesis with each register's own name, the frozen outline, power grid, scan with chains ordered by clock leaf, placement on a wire estimate fitted to extraction, the clock tree, routing, the ECO stage in two rounds, GDS, and the hand-off set (`make handoff`). Route-5's sign-off run passed rtl, structure, static IR drop with the bump feed points, equivalence, crossings, gate-level simulation, coverage, mutants, size, placement, macros, grid, routing, power, DRC, LVS, the SDC, constraint and exception checks, corners, parasitics and the throughput goals, and met hold at every corner. On route-5's hand-off set all five checks pass, the Liberty check among them: with every output buffer moved to its pin, the models agree with the block within 4.0 ps over every port at SS, where route-4's were 63.4 ps early.
 
 Open, each in signoff/pending:
-- Setup misses by 42.8 ps at SS, from u_builder.build_wr_bank into the tracker's age registers (215 endpoints, TNS -3.6 ns). The logic on the path is already sized, and two ECO rounds on the extraction took it from -142.1 ps to -42.8 ps. The RTL fix, per-entry match flags registered a cycle ahead so that the grant cycle reads flops in place of the compares, is built on the branch grant-flags: equivalent to the frozen RTL at TRACKER_DEPTH 4 by proof, twelve bench runs unchanged, 753.5 to 573.6 ps on the path in synthesis, 1,200 cells more. Its review found the core reset in series with the new busy compares (+2.2 ps at global placement), which must come out before the change goes through layout (runs/2026-12-26-grant-flags.rst on that branch).
+- Setup misses by 42.8 ps at SS, from u_builder.build_wr_bank into the tracker's age registers (215 endpoints, TNS -3.6 ns). The logic on the path is already sized, and two ECO rounds on the extraction took it from -142.1 ps to -42.8 ps. The RTL fix is now on main: per-entry match flags registered a cycle ahead, so that the grant cycle reads flops in place of the compares (runs/2026-12-26-grant-flags.rst). It is equivalent to the frozen RTL at TRACKER_DEPTH 4 by proof, leaves the twelve bench runs unchanged, takes the path from 753.5 to 576.0 ps in synthesis and adds 1,462 cells. With tree-5b's clock stage it reads WNS -67.3 ps and TNS -1.4 ns at global route (trial t7), against -129.4 ps and -17.1 ns for the frozen RTL, and it has not been detail-routed.
 - 18 pins exceed their slew limit at SS (15 at TT, 19 at FF), 16 of them the scan enable pins of tracker gate clones behind buffers that the second ECO round put in. The ECO's repairs judge their new nets without wire (EST-0027), and the global-route estimate of those nets put none of them over the limit, so it cannot stand in for the extraction.
 - Two port registers of u_read_responder.g_bank[4] see core_clk 65.1 ps before the mean arrival at SS, against 50 ps, in the region that the tree clocks earliest.
-- The clock tree misses 350 ps of insertion at SS (429.5 ps) and 80 ps of skew at every corner (115.1 ps at SS). Three routed trees have missed the insertion target on extracted parasitics (route-1 560 ps, route-2 441.6 ps, route-3 to route-5 about 427 ps with the same tree). The farthest flops lie about 534 um from the clock pins at the southwest corner, and the trunk and hops run at about 0.45 ps/um on M4 and M5. M6 and M7 are faster, but a tree confined to them overflowed global routing twice, because over the macros M6 is the only horizontal layer and the SRAM read buses need it. The skew comes from the detour rule for near regions, which adds a repeater stage, and from small regions whose node repeaters drive few leaves. A tree with two repeaters on every hop and pads ahead of the small regions' nodes (run tree-5b) read 71.7 ps of skew at SS and 48.6 ps at FF on the global-route estimate, with setup 12 ps better than the current tree's there, and has not been routed. Clock-pin slew is 63.3 ps at TT against 60 ps on six pins.
+- The clock tree misses 350 ps of insertion at SS (429.5 ps) and 80 ps of skew at every corner (115.1 ps at SS). Three routed trees have missed the insertion target on extracted parasitics (route-1 560 ps, route-2 441.6 ps, route-3 to route-5 about 427 ps with the same tree). The farthest flops lie about 534 um from the clock pins at the southwest corner, and the trunk and hops run at about 0.45 ps/um on M4 and M5. M6 and M7 are faster, but a tree confined to them overflowed global routing twice, because over the macros M6 is the only horizontal layer and the SRAM read buses need it. The skew comes from the detour rule for near regions, which adds a repeater stage, and from small regions whose node repeaters drive few leaves. A tree with two repeaters on every hop and pads ahead of the small regions' nodes (run tree-5b) read 71.7 ps of skew at SS and 48.6 ps at FF on the global-route estimate, and is now the flow's clock stage (commit 6a2dd13). With the grant flags it read 80.7 ps at SS, 67.2 ps at TT and 61.2 ps at FF there (trial t7), and it has not been routed. Clock-pin slew is 63.3 ps at TT against 60 ps on six pins.
 
-The mutant check passes (27 of 30, 19 of 20 in control logic). Four mutants survive, and `make mutant-proofs` (tb/proofs) proves each of them invisible in functional mode. The read arbitration's bank-0 term for tracker entry 11 (read_responder line 242) sets only a continuation flag for an entry whose last beat has just been granted, and a lockstep proof of both responders on one tracker finds no cycle in which their outputs differ. The write response data that a read always overwrites (regs line 314) is proved equivalent at every port of the register block with scan_en and test_mode low and cfg_clk rising at every second core_clk edge. The CQE queue output that is not cleared in reset (cq_monitor line 56) is proved to differ only while cqe_valid is low, where the interface leaves cqe_data and cqe_queue undefined. The inverted clock on the gate of read-buffer slot 55 writes that slot half a cycle early, which could be seen only if the completion output register took a slot in the cycle that ends with its landing. A k-induction proof shows that this never happens for any of the 56 slots, assuming that no read chunk ends in a lower beat slot than it starts, and a second proof shows that assumption on the decoder for every input sequence. `make mutant-proofs-case` shows that the proofs fail on three visible defects.
+The mutant check passes (27 of 30, 19 of 20 in control logic). Four mutants survive, and `make mutant-proofs` (tb/proofs) proves each of them invisible in functional mode. The read arbitration's bank-0 term for tracker entry 11 (read_responder line 242) sets only a continuation flag for an entry whose last beat has just been granted, and a lockstep proof of both responders on one tracker finds no cycle in which their outputs differ. The write response data that a read always overwrites (regs line 314) is proved equivalent at every port of the register block with scan_en and test_mode low and cfg_clk rising at every second core_clk edge. The CQE queue output that is not cleared in reset (cq_monitor line 56) is proved to differ only while cqe_valid is low, where the interface leaves cqe_data and cqe_queue undefined. The inverted clock on the gate of read-buffer slot 55 writes that slot half a cycle early, which could be seen only if the completion output register took a slot in the cycle that ends with its landing. A k-induction proof shows that this never happens for any of the 56 slots, assuming that no read chunk ends in a lower beat slot than it starts, and a second proof shows that assumption on the decoder for every input sequence. `make mutant-proofs-case` shows that the proofs fail on three visible defects. On the RTL with the grant flags, the sign-off draw catches 28 of 30 and 19 of 20: the bank-0 term for entry 11, now read_responder line 320, is set aside by the mutant check's own rule, and its lockstep proof passes on that RTL.
 
 ## Using it
 
