@@ -370,7 +370,7 @@ The macro band also sets a floor on the width. The four pairs are 2 x 16.72 + 3 
 Size
 ~~~~
 
-The specification estimates the block at about 50,000 cells. Most of the cells serve the tracker, whose depth has a floor of 14 entries (see Chunks and the tracker). Each entry costs about 3,300 cells: its 4 x 256-bit data buffer of 1,024 flops, its share of the buffer's read mux, and its header, flags and age order. The parts that do not scale with the depth are the six macro write registers (1,536 flops), the doorbell addresses (992 flops) and the read path's muxes. At the floor the synthesized netlist has 72,565 cells (68,353 without buffers and ties, 23,494 flops), so the planned size at TRACKER_DEPTH = 14 is about 72,600 cells, 45% above the estimate, and no depth in the range comes nearer. The locked limit on cells is a ceiling at twice the estimate, against which the size check allows 1.5 times, and not the planned size.
+The specification estimates the block at about 50,000 cells. Most of the cells serve the tracker, whose depth has a floor of 14 entries (see Chunks and the tracker). Each entry costs about 3,300 cells: its 4 x 256-bit data buffer of 1,024 flops, its share of the buffer's read mux, and its header, flags and age order. The parts that do not scale with the depth are the six macro write registers (1,536 flops), the doorbell addresses (992 flops) and the read path's muxes. At the floor the synthesized netlist of the frozen RTL has 72,565 cells (68,353 without buffers and ties, 23,494 flops), so the planned size at TRACKER_DEPTH = 14 is about 72,600 cells, 45% above the estimate, and no depth in the range comes nearer. The grant's match flags (design review L1) add 189 flops and bring the synthesized netlist to 73,815 cells. The locked limit on cells is a ceiling at twice the estimate, against which the size check allows 1.5 times, and not the planned size.
 
 Bands
 ~~~~~
@@ -492,9 +492,9 @@ Each of the RTL's clock gates is cloned so that one clone drives a group of at m
      -
      - 345 ps
 
-The sinks are split by count into regions of at most 75 um (width plus height). The centre is the clear point that minimizes the trunk plus twice the longest hop. A region nearer to the centre than 60% of the longest hop is reached through a detour held by one more repeater, so that the tree is balanced by wire length rather than by delay cells, and the leaf buffers are stepped down where their flops still see the clock early. The trunk and the hops carry a rule of double spacing and may use M4 to M7. Confined to M6 and M7, they took the tracks that the SRAM read buses need across the macro band.
+The sinks are split by count into regions of at most 75 um (width plus height). The centre is the clear point that minimizes the trunk plus twice the longest hop. Every region hop has a repeater midway and one at the region node, so that every region sees the same stages and about the same wire however near it lies to the centre. Where the centre lies in the macro band, a midway repeater stays out of the band except in the centre's own channel. A region of a few sinks, whose node repeater drives only one or two leaves, would end up to 57 ps ahead of the large ones, so it gets BUFx4 pads ahead of its node repeater, about 18 ps each at SS, up to 10 ps short of the latest region. The leaf buffers are stepped down where their flops still see the clock early. The trunk and the hops carry a rule of double spacing and may use M4 to M7. Confined to M6 and M7, they took the tracks that the SRAM read buses need across the macro band.
 
-The macros' clock pins are taken off the net while the tree is built, and each gets a BUFx12f at the pin that hangs on its region's node, one level above the leaves. A macro is therefore clocked about one buffer stage ahead of the flops that drive its inputs, which covers part of its 50 ps hold requirement, and its read paths gain the same time. The macro inputs had over 250 ps of setup slack at SS in route-2, so they can afford it.
+The macros' clock pins are taken off the net while the tree is built, and each gets a BUFx12f at the pin that hangs on a repeater of its own beside the region node, one level above the leaves and ahead of the pads. A macro is therefore clocked about one buffer stage ahead of the flops that drive its inputs, which covers part of its 50 ps hold requirement, and its read paths gain the same time. The macro inputs had over 250 ps of setup slack at SS in route-2, so they can afford it.
 
 The cfg_clk tree reaches the 117 flops of nqe_regs_axil and the cfg_clk reset synchronizer at the east edge. It is built the same way with its hops drawn out to the length of core_clk's, and its mean arrival is matched to core_clk's by BUFx4 stages at its pin, so that both clocks meet the skew target together. The clock tree check (make check-clock-tree) measures both trees on the routed design, at each corner and in both modes, and the run records give the routed figures.
 
