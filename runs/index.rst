@@ -236,3 +236,13 @@ Every run that decided something is listed here, failed ones too. Figures are fr
      - 0 (router and deck)
      - 34,850 um2, 51.6% with macros
      - `fifth routed design <2026-12-26-route-5.rst>`_
+   * - t7, t8
+     - 1e5d607 (flow efbbd89)
+     - synthesis to global route with the grant flags and tree-5b (t7, skew 80.7 ps at SS and 61.2 ps at FF), and t7's placement with five-times wide clones (t8, skew 98.4 ps at SS, not taken)
+     - \-67.3 (t7), -125.4 (t8), at global route
+     - \-1,411 (t7), -8,145 (t8)
+     - \-
+     - 0
+     - \-
+     - \-
+     - `grant flags with tree-5b <2026-12-26-grant-tree.rst>`_
