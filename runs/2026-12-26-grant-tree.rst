@@ -1,7 +1,7 @@
 Grant flags with tree-5b
 ========================
 
-Trial t7 takes the RTL with the grant's match flags (design review L1, with the reset term removed) and tree-5b's clock stage through the flow of commit efbbd89, from synthesis to global route, with 3 threads on CPUs 2 to 4. Trial t8 repeats t7's clock stage and global route on t7's placement with one change, five-times gate clones for wide groups. Neither trial ran the ECO stage, so no figure here counts against a limit. The clock figures are from make check-clock-tree's script on the global-route estimate in func mode (SS and TT on the slow SPEF, FF on the fast one), with the SRAM clock pins counted as sinks.
+Trial t7 takes the RTL with the grant's match flags (design review L1, with the reset term removed, as in commit 1e5d607 but before that commit renamed two of the read responder's registers) and tree-5b's clock stage through the flow of commit efbbd89, from synthesis to global route, with 3 threads on CPUs 2 to 4. Trial t8 repeats t7's clock stage and global route on t7's placement with one change, five-times gate clones for wide groups. Neither trial ran the ECO stage, so no figure here counts against a limit. The clock figures are from make check-clock-tree's script on the global-route estimate in func mode (SS and TT on the slow SPEF, FF on the fast one), with the SRAM clock pins counted as sinks.
 
 Results at global route
 -----------------------
