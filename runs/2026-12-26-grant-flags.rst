@@ -105,7 +105,7 @@ The builder's busy members now load only when a command starts, and their load i
    * - global placement, same flow as the frozen RTL's run
      - WNS -39.1 ps against -72.8 ps; the worst paths now start at u_regs.u_axil.core_reset_seen and end at outputs and doorbell address registers, and none ends in u_tracker.age within the first 30
 
-The mutant check now classes an inverted compare in busy_load_alloc_match (read_responder line 148) as equivalent. That compare is used only for an entry that is allocated in the cycle that a command starts. Whether this case never arises at the ports or its wrong flag is never read was not determined.
+The mutant check now classes an inverted compare in busy_load_alloc_match (read_responder line 148) as equivalent. That compare is used only for an entry that is allocated in the cycle that a command starts. The case does arise: a count added to a scratch copy of the read responder, not kept, saw it in ten of the twelve runs (1,943 times in the queues run, with the entry matching the member 29 times). Why the inverted compare is not seen at the ports was not determined, and no test yet targets it.
 
 Layout trial
 ------------
