@@ -246,3 +246,13 @@ Every run that decided something is listed here, failed ones too. Figures are fr
      - \-
      - \-
      - `grant flags with tree-5b <2026-12-26-grant-tree.rst>`_
+   * - route-6
+     - 739a216 (flow efbbd89)
+     - ``make signoff`` from a fresh clone with an empty build folder, in one go; every figure equal to route-5's; SIGNOFF OPEN with every miss pending; hand-off set not rebuilt
+     - \-42.8
+     - \-3,600
+     - \+0.4 (FF)
+     - 0
+     - 0 (router and deck)
+     - 34,850 um2, 51.6% with macros
+     - `sixth routed design <2026-12-26-route-6.rst>`_

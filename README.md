@@ -8,7 +8,7 @@ Routed layout of run route-5 (RTL of commit 739a216, flow of commit 518a4ca): si
 
 ![Clock nets of route-5](doc/images/nqe_route_clock.png)
 
-**Status: not signed off.** Release 1.0 (commit 492243a) is the last design that `make signoff` built end to end in one go from a clean checkout with an empty build folder (run route-4, SIGNOFF OPEN). The figures below are from run route-5 of commit 518a4ca: `make signoff` in route-4's checkout brought to that commit, which reused route-4's stages up to the routed database because their inputs had not changed, and ran the new two-round ECO stage, the final stage and everything after them. Its sign-off command gave SIGNOFF FAIL, 24 checks passed, slack failed and clocks and electrical open: hold is met, and the slack class failed only because the pending row for hold had nothing left under it. That row is removed; setup, slew and the clock figures stay open, each in signoff/pending with route-5's figure. `make handoff` and `make check-handoff` followed in the same checkout and all five hand-off checks pass. runs/2026-12-26-route-5.rst gives the run in full. The commits after 518a4ca change the names that the ECO stage gives its slew buffers (commit 0201332), and records.
+**Status: not signed off.** Run route-6 built commit efbbd89 (the frozen RTL of commit 739a216 and route-5's flow) with `make signoff` end to end in one go, from a fresh clone with an empty build folder, and its sign-off command gave SIGNOFF OPEN: 24 checks passed, and slack, clocks and electrical are open with every miss in signoff/pending. Every figure of route-6 equals route-5's, so the pictures of route-5 show route-6's design too. Release 1.0 (commit 492243a, run route-4) is the last release; route-6's design has met hold and the moved output buffers, but its hand-off set was not rebuilt from route-6 (route-5's, of the same design, was built and checked). runs/2026-12-26-route-6.rst gives the run. The commits after efbbd89 change the design and have not been through a whole run: the grant's match flags, tree-5b's clock stage and an ECO stage that mends slew on the extraction ahead of repair_design. Their figures so far come from trial t7, at global route (runs/2026-12-26-grant-tree.rst).
 
 **RTL freeze:** the RTL was frozen at commit 739a216. One change followed, for the setup miss of route-4 and route-5: the per-entry match flags of the tracker grant (commits 7e5ca02 to b7979d0, design review L1), proved equivalent to the frozen RTL at its ports. Every run named above used the frozen RTL.
 
@@ -16,37 +16,37 @@ Routed layout of run route-5 (RTL of commit 739a216, flow of commit 518a4ca): si
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
-| setup, SS, func and shift | 0 ps slack | -42.8 ps (215 endpoints, the tracker's age registers from u_builder.build_wr_bank) | sign-off, route-5 |
-| hold, SS, TT and FF | 0 ps slack | +0.4 ps at FF, met at every corner | sign-off, route-5 |
-| clock insertion, core_clk, SS | 350 ps | 429.5 ps (348.7 at TT, 307.2 at FF) | make check-clock-tree, route-5 |
-| clock skew, core_clk, SS | 80 ps | 115.1 ps (94.7 at TT, 84.8 at FF) | make check-clock-tree, route-5 |
-| clock insertion and skew, cfg_clk, SS | 350 ps, 80 ps | 417.5 ps, 10.3 ps | make check-clock-tree, route-5 |
-| port registers from the mean clock arrival | 50 ps | 65.1 ps at SS (2 of 1,519), 53.5 ps at TT (1) | sign-off, route-5 |
-| clock-pin slew at TT | 60 ps | 63.3 ps, 6 pins | sign-off, route-5 |
-| slew, capacitance and fanout | Liberty and SDC | 18 slew pins at SS (up to 0.360 ns against 0.32, 16 of them scan enable pins of tracker gate clones), 15 at TT, 19 at FF; capacitance and fanout clean | sign-off, route-5 |
-| SLVT share of cells | 28% | 8.9% | make check-vt-mix, route-5 |
-| static IR drop per rail | 3% | 2.53% VDD, 2.03% VSS (bump feed points) | sign-off, route-5 |
-| DRC and LVS | clean | clean | sign-off, route-5 |
-| router violations, global route overflow | 0 | 0, 0 | route-5 (route-4 for the global route) |
+| setup, SS, func and shift | 0 ps slack | -42.8 ps (215 endpoints, the tracker's age registers from u_builder.build_wr_bank) | sign-off, route-6 |
+| hold, SS, TT and FF | 0 ps slack | +0.4 ps at FF, met at every corner | sign-off, route-6 |
+| clock insertion, core_clk, SS | 350 ps | 429.5 ps (348.7 at TT, 307.2 at FF) | make check-clock-tree, route-6 |
+| clock skew, core_clk, SS | 80 ps | 115.1 ps (94.7 at TT, 84.8 at FF) | make check-clock-tree, route-6 |
+| clock insertion and skew, cfg_clk, SS | 350 ps, 80 ps | 417.5 ps, 10.3 ps | make check-clock-tree, route-6 |
+| port registers from the mean clock arrival | 50 ps | 65.1 ps at SS (2 of 1,519), 53.5 ps at TT (1) | sign-off, route-6 |
+| clock-pin slew at TT | 60 ps | 63.3 ps, 6 pins | sign-off, route-6 |
+| slew, capacitance and fanout | Liberty and SDC | 18 slew pins at SS (up to 0.360 ns against 0.32, 16 of them scan enable pins of tracker gate clones), 15 at TT, 19 at FF; capacitance and fanout clean | sign-off, route-6 |
+| SLVT share of cells | 28% | 8.9% | make check-vt-mix, route-6 |
+| static IR drop per rail | 3% | 2.53% VDD, 2.03% VSS (bump feed points) | sign-off, route-6 |
+| DRC and LVS | clean | clean | sign-off, route-6 |
+| router violations, global route overflow | 0 | 0, 0 | route-6 |
 | Liberty models against the block | 5 ps | 2.0 ps on the worst arcs, 4.0 ps over every port, at SS | make check-liberty-timing, route-5 |
 | completion beats per 1,000 cycles | 1000 | 1000 | bench, workload run |
 | SQEs per 1,000 cycles | 250 | 250 | bench, workload run |
 | completion beats per 1,000 cycles, half the tracker held | 1000 | 1000 | bench, hazard run |
 | read latency | 8 cycles | 7 cycles | bench, latency run |
-| coverage | 90% of lines and branches | 100% of lines, 99.5% of branches | sign-off, route-5 |
-| mutants caught | 85% of 30, 70% of 20 in control | 27 of 30, 19 of 20, the survivors proved invisible | sign-off, route-5; make mutant-proofs |
+| coverage | 90% of lines and branches | 100% of lines, 99.5% of branches | sign-off, route-6 |
+| mutants caught | 85% of 30, 70% of 20 in control | 27 of 30, 19 of 20, the survivors proved invisible | sign-off, route-6; make mutant-proofs |
 | size | about 50,000 cells, an estimate | 72,353 cells at TRACKER_DEPTH 14, the depth floor, at about 3,300 cells an entry (plan, Size) | synthesis |
-| outline | 1.5:1 at 46% | 317.952 x 212.220 um core, frozen at RTL freeze, 45.9% at start, 51.6% routed | sign-off, route-5 |
+| outline | 1.5:1 at 46% | 317.952 x 212.220 um core, frozen at RTL freeze, 45.9% at start, 51.6% routed | sign-off, route-6 |
 
-The sign-off and bench figures are from route-5's sign-off run (runs/signoff.csv), and the clock tree figures from the own clock tree check in the same make signoff run, on the final database with its extraction. The own checks of that run passed for the Vt mix, utilization, stack layers and regeneration, abstract, scan shift and four-state reset, and failed for the clock tree as listed. Every bad-input case of the own checks (clock tree, Vt mix, utilization, stack layers and regeneration, abstract, a broken scan chain, an output without reset and one held in reset) was seen to fail as it must. The Liberty check and the other hand-off checks ran in the same checkout after it. runs/index.rst lists every run.
+The sign-off and bench figures are from route-6's sign-off run (runs/signoff.csv, unchanged from route-5), and the clock tree figures from the own clock tree check in the same make signoff run, on the final database with its extraction. The Liberty figure is from route-5's hand-off set, of the same design. The own checks of that run passed for the Vt mix, utilization, stack layers and regeneration, abstract, scan shift and four-state reset, and failed for the clock tree as listed. Every bad-input case of the own checks (clock tree, Vt mix, utilization, stack layers and regeneration, abstract, a broken scan chain, an output without reset and one held in reset) was seen to fail as it must. The Liberty check and the other hand-off checks ran on route-5's hand-off set in route-5's checkout. runs/index.rst lists every run.
 
 ## What is closed and what is open
 
-Closed: the specification, interface and design review (doc/), the protocol models (`make model`), the RTL at TRACKER_DEPTH 14, the testbench of twelve runs with its reference model and overlapping AXI4-Lite traffic, coverage and mutants in CI, proofs that the four surviving mutants cannot be seen in functional mode (`make mutant-proofs`), the derived stack and its checks, synthesis with each register's own name, the frozen outline, power grid, scan with chains ordered by clock leaf, placement on a wire estimate fitted to extraction, the clock tree, routing, the ECO stage in two rounds, GDS, and the hand-off set (`make handoff`). Route-5's sign-off run passed rtl, structure, static IR drop with the bump feed points, equivalence, crossings, gate-level simulation, coverage, mutants, size, placement, macros, grid, routing, power, DRC, LVS, the SDC, constraint and exception checks, corners, parasitics and the throughput goals, and met hold at every corner. On route-5's hand-off set all five checks pass, the Liberty check among them: with every output buffer moved to its pin, the models agree with the block within 4.0 ps over every port at SS, where route-4's were 63.4 ps early.
+Closed: the specification, interface and design review (doc/), the protocol models (`make model`), the RTL at TRACKER_DEPTH 14, the testbench of twelve runs with its reference model and overlapping AXI4-Lite traffic, coverage and mutants in CI, proofs that the four surviving mutants cannot be seen in functional mode (`make mutant-proofs`), the derived stack and its checks, synthesis with each register's own name, the frozen outline, power grid, scan with chains ordered by clock leaf, placement on a wire estimate fitted to extraction, the clock tree, routing, the ECO stage in two rounds, GDS, and the hand-off set (`make handoff`). Route-6's sign-off run passed rtl, structure, static IR drop with the bump feed points, equivalence, crossings, gate-level simulation, coverage, mutants, size, placement, macros, grid, routing, power, DRC, LVS, the SDC, constraint and exception checks, corners, parasitics and the throughput goals, and met hold at every corner. On route-5's hand-off set all five checks pass, the Liberty check among them: with every output buffer moved to its pin, the models agree with the block within 4.0 ps over every port at SS, where route-4's were 63.4 ps early.
 
 Open, each in signoff/pending:
 - Setup misses by 42.8 ps at SS, from u_builder.build_wr_bank into the tracker's age registers (215 endpoints, TNS -3.6 ns). The logic on the path is already sized, and two ECO rounds on the extraction took it from -142.1 ps to -42.8 ps. The RTL fix is now on main: per-entry match flags registered a cycle ahead, so that the grant cycle reads flops in place of the compares (runs/2026-12-26-grant-flags.rst). It is equivalent to the frozen RTL at TRACKER_DEPTH 4 by proof, leaves the twelve bench runs unchanged, takes the path from 753.5 to 576.0 ps in synthesis and adds 1,462 cells. With tree-5b's clock stage it reads WNS -67.3 ps and TNS -1.4 ns at global route (trial t7), against -129.4 ps and -17.1 ns for the frozen RTL, and it has not been detail-routed.
-- 18 pins exceed their slew limit at SS (15 at TT, 19 at FF), 16 of them the scan enable pins of tracker gate clones behind buffers that the second ECO round put in. The ECO's repairs judge their new nets without wire (EST-0027), and the global-route estimate of those nets put none of them over the limit, so it cannot stand in for the extraction.
+- 18 pins exceed their slew limit at SS (15 at TT, 19 at FF), 16 of them the scan enable pins of tracker gate clones behind buffers that the second ECO round put in. The ECO's repairs judge their new nets without wire (EST-0027), and the global-route estimate of those nets put none of them over the limit, so it cannot stand in for the extraction. The ECO stage on main now mends slew on the extraction ahead of repair_design (commit 8eec2a5); on route-5's first-round database that left repair_design nothing to buffer, and it has not been routed.
 - Two port registers of u_read_responder.g_bank[4] see core_clk 65.1 ps before the mean arrival at SS, against 50 ps, in the region that the tree clocks earliest.
 - The clock tree misses 350 ps of insertion at SS (429.5 ps) and 80 ps of skew at every corner (115.1 ps at SS). Three routed trees have missed the insertion target on extracted parasitics (route-1 560 ps, route-2 441.6 ps, route-3 to route-5 about 427 ps with the same tree). The farthest flops lie about 534 um from the clock pins at the southwest corner, and the trunk and hops run at about 0.45 ps/um on M4 and M5. M6 and M7 are faster, but a tree confined to them overflowed global routing twice, because over the macros M6 is the only horizontal layer and the SRAM read buses need it. The skew comes from the detour rule for near regions, which adds a repeater stage, and from small regions whose node repeaters drive few leaves. A tree with two repeaters on every hop and pads ahead of the small regions' nodes (run tree-5b) read 71.7 ps of skew at SS and 48.6 ps at FF on the global-route estimate, and is now the flow's clock stage (commit 6a2dd13). With the grant flags it read 80.7 ps at SS, 67.2 ps at TT and 61.2 ps at FF there (trial t7), and it has not been routed. Clock-pin slew is 63.3 ps at TT against 60 ps on six pins.
 
