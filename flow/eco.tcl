@@ -123,6 +123,8 @@ proc repair_extracted_slew {reach margin} {
   set split 0
   set sized 0
   set left {}
+  set crowded {}
+  set crowded_nets {}
   dict for {name limit} [slew_violators] {
     set pin [find_pin $name]
     if {$pin eq ""} {
@@ -160,21 +162,127 @@ proc repair_extracted_slew {reach margin} {
     }
     if {$fixed} {
       incr sized
+    } elseif {[get_property $pin direction] eq "input"} {
+      dict lappend crowded [get_full_name $net] $name
+      dict set crowded_nets [get_full_name $net] $net
     } else {
       lappend left $name
     }
   }
-  puts "extracted slew: $split long wires split, $sized drivers resized, [llength $left] pins left $left"
+
+  # A net that stays over the limit with its strongest driver has too much
+  # wire for one driver. Route-7's first round left 16 scan enable pins of
+  # gate clones at up to 0.52 ns on one such net, whose 68 loads spread over
+  # 45 by 30 um. Its loads go into compact groups, each behind a buffer.
+  set buffered 0
+  dict for {net_name pins} $crowded {
+    set points {}
+    foreach load [get_pins -of_objects [dict get $crowded_nets $net_name] -filter "direction==input"] {
+      lassign [instance_centre [sta::sta_to_db_inst [get_cells -of_objects $load]]] x y
+      lappend points [list [micron $x] [micron $y] $load]
+    }
+    set groups [compact_points $points 12 30.0]
+    if {[llength $groups] < 2} {
+      lappend left {*}$pins
+      continue
+    }
+    foreach group $groups {
+      insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [lmap point $group {lindex $point 2}] \
+        -location [centroid $group] -buffer_name slew_${::to}_group_$buffered -net_name slew_${::to}_group_net_$buffered
+      incr buffered
+    }
+  }
+  puts "extracted slew: $split long wires split, $sized drivers resized, $buffered group buffers on [dict size $crowded] nets, [llength $left] pins left $left"
+}
+
+# Clock tree balance on the extraction
+# The clock stage balances the tree on the placement estimate, which in
+# route-7 put the regions within 19 ps of each other at SS, and routing then
+# spread them over 41 ps: the 45 centre buffers, though within 5 um of each
+# other, saw their input 184 to 202 ps after the edge, and some hops came out
+# slower than others. The SRAM pin buffers, a stage short of the flops, were
+# the earliest sinks. Each buffer whose sinks start more than the window
+# ahead of the latest sink steps down a size, a round at a time, so that the
+# tree only slows where it is early and its latest sink keeps its time.
+proc stage_sinks {} {
+  hold_scan_enable
+  set times {}
+  dict for {clock pins} [::clock_arrival::latencies] {
+    if {$clock ne "core_clk"} {
+      continue
+    }
+    dict for {pin corners} $pins {
+      dict set times $pin [expr {[dict get $corners slow] * 1e12}]
+    }
+  }
+  free_scan_enable
+  return $times
+}
+
+proc driver_inst {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+# the leaf above a gate clone, or the pin buffer of an SRAM
+proc balance_buffer {pin} {
+  set inst [driver_inst [[sta::sta_to_db_pin $pin] getNet]]
+  if {$inst ne "NULL" && [string match ICG* [[$inst getMaster] getName]]} {
+    set inst [driver_inst [[$inst findITerm CLK] getNet]]
+  }
+  return $inst
+}
+
+proc balance_clock_tree {window rounds} {
+  set sizes [lmap name {BUFx4 BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f} {string cat $name _ASAP7_75t_SL}]
+  set buffers {}
+  for {set round 0} {$round < $rounds} {incr round} {
+    set times [stage_sinks]
+    set last [tcl::mathfunc::max {*}[dict values $times]]
+    set first [tcl::mathfunc::min {*}[dict values $times]]
+    set earliest {}
+    dict for {pin time} $times {
+      if {![dict exists $buffers $pin]} {
+        dict set buffers $pin [balance_buffer $pin]
+      }
+      set buffer [dict get $buffers $pin]
+      if {$buffer ne "NULL" && (![dict exists $earliest $buffer] || [dict get $earliest $buffer] > $time)} {
+        dict set earliest $buffer $time
+      }
+    }
+    set stepped 0
+    dict for {buffer time} $earliest {
+      set index [lsearch -exact $sizes [[$buffer getMaster] getName]]
+      if {$time < $last - $window && $index > 0} {
+        $buffer swapMaster [find_master [lindex $sizes [expr {$index - 1}]]]
+        incr stepped
+      }
+    }
+    puts [format "clock balance round %d: core_clk sinks %.1f to %.1f ps at SS, %d buffers stepped down" \
+      $round $first $last $stepped]
+    if {$stepped == 0} {
+      break
+    }
+  }
 }
 
 report_step "repair"
 remove_fillers
 global_route -start_incremental
+balance_clock_tree 65.0 8
 move_output_buffers 20
 repair_extracted_slew 40 0.1
-repair_design
-repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin 5
+# Route-7's second round met setup and hold on the first round's extraction,
+# and the reroute of its 311 nets then left 2 setup endpoints at -10.6 ps,
+# 6 hold endpoints at -3.6 ps and 8 pins over the slew limit. The repairs
+# keep margins of about that size.
+repair_design -slew_margin 10
+repair_timing -setup -setup_margin 15 -repair_tns 100
+repair_timing -hold -hold_margin 12
 
 # Only new and resized cells may move in legalization, so that few
 # neighbours lose their wires.

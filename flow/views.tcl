@@ -47,6 +47,54 @@ proc dbu {um} {
   return [ord::microns_to_dbu $um]
 }
 
+proc find_master {name} {
+  set master [[ord::get_db] findMaster $name]
+  if {$master eq "NULL"} {
+    error "no cell $name in the libraries"
+  }
+  return $master
+}
+
+# point sets {x y object} in um
+proc centroid {points} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach point $points {
+    set sum_x [expr {$sum_x + [lindex $point 0]}]
+    set sum_y [expr {$sum_y + [lindex $point 1]}]
+  }
+  return [list [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]]
+}
+
+proc extent {points} {
+  set xs [lsort -real [lmap point $points {lindex $point 0}]]
+  set ys [lsort -real [lmap point $points {lindex $point 1}]]
+  return [list [lindex $xs 0] [lindex $ys 0] [lindex $xs end] [lindex $ys end]]
+}
+
+# halves by count along the longer side, until there are count parts
+proc split_points {points count} {
+  if {$count <= 1 || [llength $points] < 2} {
+    return [list $points]
+  }
+  lassign [extent $points] lx ly ux uy
+  set axis [expr {$ux - $lx >= $uy - $ly ? 0 : 1}]
+  set sorted [lsort -real -index $axis $points]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_points [lrange $sorted 0 [expr {$half - 1}]] [expr {$count / 2}]] \
+                 [split_points [lrange $sorted $half end] [expr {$count / 2}]]]
+}
+
+# halves until each part holds at most limit points within span (width plus height)
+proc compact_points {points limit span} {
+  lassign [extent $points] lx ly ux uy
+  if {[llength $points] <= $limit && $ux - $lx + $uy - $ly <= $span} {
+    return [list $points]
+  }
+  set parts [split_points $points 2]
+  return [concat [compact_points [lindex $parts 0] $limit $span] [compact_points [lindex $parts 1] $limit $span]]
+}
+
 proc macro_instances {} {
   set macros {}
   foreach inst [[ord::get_db_block] getInsts] {
