@@ -256,3 +256,23 @@ Every run that decided something is listed here, failed ones too. Figures are fr
      - 0 (router and deck)
      - 34,850 um2, 51.6% with macros
      - `sixth routed design <2026-12-26-route-6.rst>`_
+   * - route-7
+     - fc465fd
+     - ``make signoff`` from a fresh clone with an empty build folder, in one go: the grant flags, tree-5b and the ECO's slew repair on extraction; clock-pin slew and port-register skew pass, skew passes at TT and FF; SIGNOFF FAIL on two rows left with nothing to hold and an unlisted hold miss; hand-off set rebuilt, all five checks pass
+     - \-10.6
+     - \-16.6
+     - \-3.6 (FF)
+     - 0
+     - 0 (router and deck)
+     - 34,986 um2, 52% with macros
+     - `seventh routed design <2026-12-26-route-7.rst>`_
+   * - e1
+     - fc465fd and the ECO changes
+     - route-7's routed database: the clock balance on extraction (skew 73.6 ps at SS before rerouting) and grouped slew buffers; its routed ECO round was stopped for memory
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - `routed tree-5b and its balance <2026-12-26-clock-balance.rst>`_
