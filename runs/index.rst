@@ -276,3 +276,13 @@ Every run that decided something is listed here, failed ones too. Figures are fr
      - \-
      - \-
      - `routed tree-5b and its balance <2026-12-26-clock-balance.rst>`_
+   * - route-8
+     - f020c60
+     - ``make signoff`` from a fresh clone with an empty build folder, in one go: the ECO's clock balance on extraction, grouped slew buffers and repair margins; skew closed at SS, TT and FF, hold closed; round one's 3,347 hold buffers sent it to a full reroute; SIGNOFF FAIL on the hold row left with nothing to hold, setup and slew open; hand-off set rebuilt, all five checks pass
+     - \-3.6
+     - \-3.6
+     - \+7.1 (FF)
+     - 0
+     - 0 (router and deck)
+     - 35,252 um2, 52% with macros
+     - `eighth routed design <2026-12-26-route-8.rst>`_
