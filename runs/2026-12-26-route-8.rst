@@ -40,8 +40,8 @@ The run
      - 5 h 21 min
      - SIGNOFF FAIL, 25 passed, as below
    * - own checks, scan shift, four-state reset, bad-input cases
-     - see below
-     -
+     - 5 h 45 min
+     - clock tree failed on insertion delay only (SS and TT), every other check passed (SLVT 8.9% of standard cells, core utilization 52.2%), every bad-input case failed as it must; make signoff exits 2
 
 Sign-off
 --------
@@ -91,7 +91,7 @@ Hold now passes at every corner and mode (worst +7.1 ps, shift mode at FF), so t
      - 2.34%, 1.42%
      - 2.28%, 1.39%
 
-The clock figures are from make check-clock-tree on route-8's final database with its SPEF (build/checks/clock under a folder of its own, CPUs 0 to 4, beside the sign-off command); the own clock check of the same make signoff run is given below. Every other figure is from the sign-off command (runs/signoff.csv).
+The clock figures are from the own clock tree check of the same make signoff run, on the final database with its SPEF; make check-clock-tree, run once more on that database beside the sign-off command, gave the same figures. Every other figure is from the sign-off command (runs/signoff.csv).
 
 Cause
 -----

@@ -24,7 +24,7 @@ Routed layout of run route-8 (commit f020c60): signal wires on M2 to M7 over the
 | port registers from the mean clock arrival | 50 ps | met | sign-off, route-8 |
 | clock-pin slew at TT | 60 ps | met | sign-off, route-8 |
 | slew, capacitance and fanout | Liberty and SDC | 4 slew pins at SS (worst u_read_responder.g_bank[0].wdata[90]/D at 0.330 ns against 0.32), none at TT, 4 at FF; capacitance and fanout clean | sign-off, route-8 |
-| SLVT share of cells | 28% | 9.2% | make check-vt-mix, route-7 |
+| SLVT share of cells | 28% | 8.9% | make check-vt-mix, route-8 |
 | static IR drop per rail | 3% | 2.28% VDD, 1.39% VSS (bump feed points) | sign-off, route-8 |
 | DRC and LVS | clean | clean | sign-off, route-8 |
 | router violations, global route overflow | 0 | 0, 0 | route-8 |
@@ -38,7 +38,7 @@ Routed layout of run route-8 (commit f020c60): signal wires on M2 to M7 over the
 | size | about 50,000 cells, an estimate | 73,807 standard cells and 8 macros at TRACKER_DEPTH 14, the depth floor, at about 3,300 cells an entry (plan, Size), 1,462 of them for the grant's match flags | synthesis |
 | outline | 1.5:1 at 46% | 317.952 x 212.220 um core, frozen at RTL freeze, 46.2% at start, 52% routed | sign-off, route-8 |
 
-The sign-off and bench figures are from route-8's sign-off run (runs/signoff.csv), and the clock tree figures from make check-clock-tree on route-8's final database with its own extraction, run beside the sign-off command; the own clock tree check of the same make signoff run is in the run record. The Liberty figures are from route-8's hand-off set. The own checks of that run are given in its run record. runs/index.rst lists every run.
+The sign-off and bench figures are from route-8's sign-off run (runs/signoff.csv), and the clock tree figures from the own clock tree check in the same make signoff run, on the final database with its own extraction. The Liberty figures are from route-8's hand-off set. The own checks of that run passed for the Vt mix, utilization, stack layers and regeneration, abstract, scan shift and four-state reset, and failed for the clock tree's insertion delay as listed. Every bad-input case of the own checks was seen to fail as it must. make signoff therefore exits 2. CI (`bash .ci/run`) passed on commit f5bbc20 in a fresh clone. runs/index.rst lists every run.
 
 ## What is closed and what is open
 
@@ -70,7 +70,7 @@ The test command is `bash .ci/run`, which runs `make ci`: the function checks of
 | `make signoff-checks`, `scan-sim`, `reset-sim` | the project's own checks: clock tree, Vt mix, utilization, stack layers and regeneration, abstract, scan shift, four-state reset |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 
-THREADS (default 8) sets every tool's thread count, PNR_CPUS the CPUs that the flow is pinned to, and TRACKER_DEPTH (default 14) the tracker size. A run repeats exactly at a given thread count. build/ should be a link to a folder outside the checkout. Route-4 ran with THREADS=12 on CPUs 3 to 14: synthesis and placement took 13 minutes, the clock stage 21, routing 48, a one-round ECO stage 56, the final database, GDS and views 6, and the sign-off command 77. Route-5's two-round ECO stage took 1 h 56 min with THREADS=10 on CPUs 5 to 14, each round's detailed route about 45 minutes and 25 GB, and its sign-off command 81 minutes. Route-6, the whole of `make signoff` with THREADS=10 on CPUs 5 to 14 from an empty build folder, took 5 h 32 min, and route-7 5 h 35 min. Route-8's ECO stage routed its first round again in full and ended 3 h 51 min into the run, and its sign-off command ended at 5 h 21 min.
+THREADS (default 8) sets every tool's thread count, PNR_CPUS the CPUs that the flow is pinned to, and TRACKER_DEPTH (default 14) the tracker size. A run repeats exactly at a given thread count. build/ should be a link to a folder outside the checkout. Route-4 ran with THREADS=12 on CPUs 3 to 14: synthesis and placement took 13 minutes, the clock stage 21, routing 48, a one-round ECO stage 56, the final database, GDS and views 6, and the sign-off command 77. Route-5's two-round ECO stage took 1 h 56 min with THREADS=10 on CPUs 5 to 14, each round's detailed route about 45 minutes and 25 GB, and its sign-off command 81 minutes. Route-6, the whole of `make signoff` with THREADS=10 on CPUs 5 to 14 from an empty build folder, took 5 h 32 min, and route-7 5 h 35 min. Route-8's ECO stage routed its first round again in full and ended 3 h 51 min into the run, its sign-off command ended at 5 h 21 min, and the own checks at 5 h 45 min.
 
 Tools: the `signoff` command (the project's sign-off), OpenROAD, Yosys with read_slang, Verilator, Icarus Verilog, KLayout with its Python module, rumur (apt package, for `make model`), and the ASAP7 platform of OpenROAD-flow-scripts in $FLOW_HOME.
 
