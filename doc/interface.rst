@@ -42,7 +42,7 @@ Each reset port is sampled by two flip-flops of its own clock. A cfg reset takes
    * - Reset
      - Effect
    * - core_rst_n alone
-     - Clears the configuration and every core_clk control register (valid flags, states, pointers and counters) of the tracker, the builder and the CQ monitor. Data registers are not cleared, so a data output such as cqe_data or cqe_queue has no defined value while its valid is low. The read buffer and memory contents are not cleared, except that all 512 CQ entries are cleared by a sweep of 256 cycles that starts when the reset ends. pcie_cq_tready stays low until the sweep has finished. desc_ready is low during the reset. An AXI4-Lite transfer that has not been answered by the edge at which the core reset takes effect, including one taken at that edge, completes with SLVERR (reads return 0) and reaches no register.
+     - Clears the configuration and every core_clk control register (valid flags, states, pointers and counters) of the tracker, the builder and the CQ monitor. Data registers are not cleared, so a data output such as cqe_data or cqe_queue has no defined value while its valid is low. The read buffer and memory contents are not cleared, except that all 512 CQ entries are cleared by a sweep of 256 cycles that starts when the reset ends. pcie_cq_tready stays low until the sweep has finished. desc_ready is low during the reset. An AXI4-Lite transfer that has not been answered by the edge at which the core reset takes effect, including one taken at that edge, completes with SLVERR (reads return 0) and reaches no register. A response loaded at that edge counts as answered.
    * - cfg_rst_n alone
      - Clears the AXI4-Lite interface registers. A transfer in progress is abandoned without a response. A write whose address and data had both been accepted either takes full effect or none. The configuration registers and all traffic on the other interfaces are not affected.
    * - both
@@ -67,7 +67,7 @@ Completer request (pcie_cq\_)
      - write data, address aligned: dword lane k holds the dword at a byte address with bits [4:2] equal to k
    * - pcie_cq_tkeep[7:0]
      - in
-     - one bit for each dword lane that carries data
+     - one bit for each dword lane that carries data. Lanes outside the request's dwords are ignored.
    * - pcie_cq_tlast
      - in
      - last beat of the request
@@ -184,6 +184,7 @@ Handling of requests
    * - memory write outside the CQ region, or a message
      - dropped and counted in WRITE_DROP_COUNT
 
+A memory write belongs to the region of its first dword.
 A read is split into chunks at every 128-byte boundary of the address, and each chunk returns one completion. A read of up to 1024 dwords is accepted at one chunk a cycle, so pcie_cq_tready is low while a long read is split. pcie_cq_tready is also low while the tracker has no free entry, while the CQ monitor clears CQ entries, and during core reset.
 
 Completer completion (pcie_cc\_)
@@ -219,7 +220,7 @@ Completer completion (pcie_cc\_)
      - Description
    * - 0
      - first
-     - 1 on the first beat of a completion
+     - 1 on the first beat of a completion, 0 on every other beat
    * - 1
      - ur
      - 1 for Unsupported Request, 0 for successful completion
@@ -319,7 +320,7 @@ A descriptor is two beats that carry the 64-byte SQE, followed by one to four PR
 
 The command builder writes the SQE to the tail entry of queue q with these changes. The CID becomes {list, slot[6:0], iop_tag[7:0]}, where slot is the PRP list slot given to the command, and 0 when list is 0. When list is 1, PRP entry 2 (dwords 8 and 9) becomes the bus address of the slot, {BAR_BASE, 16'h0} + 0x8000 + slot x 128. Each PRP list beat holds four 8-byte list entries, entry k of the beat in bits [64k+63:64k], and the beats fill the slot from its start. Every other field is written as given.
 
-When the SQE and its list are written, the tail advances and an SQ tail doorbell is requested. The builder accepts at most one descriptor every four cycles, so a descriptor of up to four beats is taken at full rate, also while other queues are full or no slot is free.
+When the SQE and its list are written, the tail advances and an SQ tail doorbell is requested. The builder accepts at most one descriptor every four cycles, so a descriptor of up to four beats is taken at full rate while reads and descriptor writes together ask no SRAM bank for more than one access a cycle, also while other queues are full or no slot is free.
 
 .. list-table:: Descriptor outcomes
    :header-rows: 1
@@ -360,18 +361,18 @@ Completions to the IOP (cqe\_)
      - out
      - the completion queue that received it
 
-The CQ monitor keeps, for each enabled queue, a head index and an expected phase tag, which are 0 and 1 when the queue is enabled. When a CQE write arrives for a queue, the monitor reads the queue's head entry. If the entry's phase tag (dword 3 bit 16) equals the expected phase, the monitor forwards the entry, advances the head, inverts the expected phase when the head wraps from 31 to 0, and reads the next entry. Otherwise it waits for the next CQE write to that queue. Entries therefore leave in queue order for each queue. Queues are served in round-robin order.
+The CQ monitor keeps, for each enabled queue, a head index and an expected phase tag, which are 0 and 1 when the queue is enabled. When a CQE write arrives for a queue, the monitor reads the queue's head entry. If the entry's phase tag (dword 3 bit 16) equals the expected phase, the monitor forwards the entry, advances the head, inverts the expected phase when the head wraps from 31 to 0, and reads the next entry. Otherwise it waits for the next CQE write to that queue. Entries therefore leave in queue order for each queue. Queues with pending CQEs are served in round-robin order, one CQE per turn.
 
 For each forwarded CQE the monitor also:
 
 - sets the queue's SQ head to bits [4:0] of the CQE's SQ head pointer (dword 2 bits [15:0]),
-- frees the PRP list slot named in the CID (dword 3 bits [14:8]) when the CID's list bit (dword 3 bit 15) is set and the slot belongs to this queue, and otherwise, when the list bit is set, counts the CQE in STRAY_SLOT_COUNT and frees nothing,
+- frees the PRP list slot named in the CID (dword 3 bits [14:8]) when the CID's list bit (dword 3 bit 15) is set, the slot belongs to this queue and no command in the builder still writes it, and otherwise, when the list bit is set, counts the CQE in STRAY_SLOT_COUNT and frees nothing,
 - requests a CQ head doorbell with the new head.
 
 AXI4-Lite (axil\_)
 ------------------
 
-The register port is AXI4-Lite on cfg_clk, with a 16-bit byte address and 32-bit data. Its address, data, strobe and response registers are clocked by cfg_clk. The registers that it reaches are in the core_clk domain. One access is handled at a time. A write is taken when both its address and its data have arrived, and when a read and a write are both waiting, the write is served first. A write does not count as waiting while the response of the previous write is still presented, so a read that is waiting then is served first. The response is OKAY for a mapped register, SLVERR (2) for a write to a read-only register, and DECERR (3) for an address that maps no register, in which case reads return 0 and writes have no effect. Address bits [1:0] are ignored. The ready outputs are low from the second cfg_clk edge after cfg_rst_n is asserted, and from the edge at which a core reset takes effect (see Clocks and resets), until the first cfg_clk edge after that reset ends. A response already presented (bvalid or rvalid high) when the core reset takes effect is kept.
+The register port is AXI4-Lite on cfg_clk, with a 16-bit byte address and 32-bit data. Its address, data, strobe and response registers are clocked by cfg_clk. The registers that it reaches are in the core_clk domain. One access is handled at a time. A write is taken when both its address and its data have arrived, and when a read and a write are both waiting, the write is served first. A write does not count as waiting while the response of the previous write is still presented, so a read that is waiting then is served first. The response is OKAY for a mapped register, SLVERR (2) for a write to a read-only register, and DECERR (3) for an address that maps no register, in which case reads return 0 and writes have no effect. Address bits [1:0] are ignored. The ready outputs are low from the second cfg_clk edge after cfg_rst_n is asserted, and from the edge at which a core reset takes effect (see Clocks and resets), until the first cfg_clk edge after that reset ends. A response already presented (bvalid or rvalid high) when the core reset takes effect is kept. awready, wready and arready are each high while that channel holds no address or data, and after a reset they rise at the first cfg_clk edge after it ends.
 
 .. list-table:: Registers
    :header-rows: 1
@@ -423,7 +424,7 @@ The register port is AXI4-Lite on cfg_clk, with a 16-bit byte address and 32-bit
    * - 0x030
      - STRAY_SLOT_COUNT
      - RC
-     - forwarded CQEs that named a PRP slot of another queue
+     - forwarded CQEs with the list bit set that freed no slot
    * - 0x100 + 16q
      - SQ_DOORBELL_LO[q]
      - RW
@@ -478,7 +479,7 @@ Where two requests meet on one address or resource, the outcome is as follows.
    * - register write during traffic
      - The new value applies from one core_clk cycle after the write's response is sent at the latest. Traffic before that uses the old value.
    * - queue disable in mid-traffic
-     - Commands already written stay in memory and can be read. Descriptors and CQEs for the queue that arrive after the write are dropped and counted. A descriptor that is in progress when the queue is disabled is completed, unless its beat 0 still waits for space (see Descriptor outcomes).
+     - Commands already written stay in memory and can be read. Descriptors and CQEs for the queue that arrive after the write are dropped and counted. A descriptor that is in progress when the queue is disabled is completed, unless its beat 0 still waits for space (see Descriptor outcomes): its words are written, no tail advances, no doorbell is requested and DESC_ERROR_COUNT does not count it.
    * - descriptor for a full or disabled queue
      - See Descriptor outcomes.
    * - a CQE that names another queue's PRP slot

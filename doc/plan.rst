@@ -30,9 +30,9 @@ Targets
    * - static IR drop
      - at most 3% of the supply on each rail
    * - completion rate
-     - one completion beat per cycle (cpl_beats_per_kcycle at least 1000)
+     - one completion beat per cycle while no bank is asked for more than one access a cycle, as in the workload run (cpl_beats_per_kcycle at least 1000)
    * - SQE rate
-     - one SQE every four cycles (sqe_per_kcycle at least 250)
+     - one SQE every four cycles under the same condition (sqe_per_kcycle at least 250)
    * - rate with held reads
      - one completion beat per cycle while half of the tracker's entries wait on hazards (held_cpl_beats_per_kcycle at least 1000)
    * - read latency
@@ -278,7 +278,7 @@ The grant and the hazard check on the addressed entry resolve in the same cycle.
 
 In a conflict between a builder write and a read in one bank, the write goes first, unless a read lost in that bank at the previous conflict. A read counts as lost only when the write took the bank of the beat that the grant would otherwise have chosen and no other beat could be granted in that cycle, so that a conflict that costs the completion stream nothing does not slow the builder. It never waits two cycles in a row. The accept comes from registers alone, so that the builder's accept does not depend on the grant logic in the same cycle. In a cycle where the builder waits, the oldest read of that bank takes the grant.
 
-One grant per cycle against one beat out per cycle leaves no spare read bandwidth. A cycle without a grant in a saturated workload is a beat lost for good, so the grant must find an eligible beat in each cycle. The interleaving spreads the live chunks' next beats over six banks, of which the builder takes at most one per cycle.
+One grant per cycle against one beat out per cycle leaves no spare read bandwidth. A cycle without a grant in a saturated workload is a beat lost for good, so the grant must find an eligible beat in each cycle. Reads and builder writes of one bank share its single port, so both rates hold while no bank is asked for more than one access a cycle, as in the workload run. A one-beat read needs the bank of its word, and every read of a PRP list of up to four entries is word 0 of its slot in PRP bank 0, where each list's first word is written. A bank that is asked for more still serves one access a cycle, and the builder waits at most one cycle for each word. A conflict in which every waiting read needs the builder's bank costs one completion beat. The read then waits in the tracker beside the live entries, so later conflicts find reads in other banks, and the rate holds once the builder has started.
 
 Hazards and held requests
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -294,11 +294,11 @@ Command builder
 
 The descriptor format, the fields that the builder changes and the outcome of each descriptor are given in Interface (section Descriptors). An SQE is written as two words in two SQ banks, and a PRP list as up to four words in alternating PRP banks, at most one word per cycle.
 
-Descriptor beats go into a port register at the pins and are worked on in the next cycle (tail lookup, slot allocation, owner write, BAR base for PRP entry 2), and a word can be offered to the banks from the cycle after that. The builder takes beat 0 at most once every four cycles, a dropped one included. A descriptor of up to four beats is therefore taken at full rate, and longer ones take one cycle a beat. Behind the port register the words wait in the output register and two more entries, so desc_ready stays high while at most three of these four places are taken, and a write that waits for a read stops the descriptor port only when two words are already waiting. The builder can take beat 0 of the next descriptor while the words of the previous command still wait for their banks, so two commands are in flight at most, and a third beat 0 waits until the older command's last word is accepted.
+Descriptor beats go into a port register at the pins and are worked on in the next cycle (tail lookup, slot allocation, owner write, BAR base for PRP entry 2), and a word can be offered to the banks from the cycle after that. The builder takes beat 0 at most once every four cycles, a dropped one included. A descriptor of up to four beats is therefore taken at full rate, and longer ones take one cycle a beat, while no bank that it writes is asked for a read in the same cycle (see Grant and bank arbitration). Behind the port register the words wait in the output register and two more entries, so desc_ready stays high while at most three of these four places are taken, and a write that waits for a read stops the descriptor port only when two words are already waiting. The builder can take beat 0 of the next descriptor while the words of the previous command still wait for their banks, so two commands are in flight at most, and a third beat 0 waits until the older command's last word is accepted.
 
 An entry or slot joins the busy set on the edge that works on beat 0, one edge after the beat was taken or, for a beat that waits for space, on the edge that finds room, and its first word reaches the banks no earlier than that edge, so the member is visible before any write of it. It leaves the busy set after the cycle in which its last word write is accepted. The SQ tail doorbell is requested on that same edge, so a drive that reads after the doorbell reads the new words.
 
-PRP slots are allocated on beat 0 of a descriptor with the list flag set, because the slot number is part of the CID in the first word. Each slot records its owner queue (128 x 4 bits). A slot is freed by a forwarded CQE on its owner's queue whose CID has the list flag set, or by the disable of its owner queue. A CQE on another queue that names the slot leaves it in use and is counted, and so does a CQE that names the slot of a command still in flight. Disabling a queue frees all its slots in one cycle, including one that a command in progress is still filling. Queues disabled by one write are swept one after another, lowest first, and a sweep waits while a beat 0 taken just before the disable is being worked on, but not while a beat 0 waits for space, so all are free within 17 cycles of the write. A list descriptor for a queue whose sweep is still pending waits. That command's remaining words are written ahead of any word of a later command that takes the slot, because the builder writes its words in order, so the later list is left intact. The cancelled command advances no tail and rings no doorbell.
+PRP slots are allocated on beat 0 of a descriptor with the list flag set, because the slot number is part of the CID in the first word. Each slot records its owner queue (128 x 4 bits). A slot is freed by a forwarded CQE on its owner's queue whose CID has the list flag set, or by the disable of its owner queue. Any other forwarded CQE with the list flag set, one on another queue, one that names a free slot or one that names the slot of a command still in the builder, leaves the slot as it is and is counted. Disabling a queue frees all its slots in one cycle, including one that a command in progress is still filling. Queues disabled by one write are swept one after another, lowest first, and a sweep waits while a beat 0 taken just before the disable is being worked on, but not while a beat 0 waits for space, so all are free within 17 cycles of the write. A list descriptor for a queue whose sweep is still pending waits. That command's remaining words are written ahead of any word of a later command that takes the slot, because the builder writes its words in order, so the later list is left intact. The cancelled command advances no tail and rings no doorbell.
 
 The per-queue reserved tail, which counts commands still in the builder, and the head that the CQ monitor returns give the full flags (a queue holds at most 31 commands). desc_full[q] is high only while queue q is enabled, since a disabled queue takes and drops descriptors. The builder sees QUEUE_ENABLE as it was two cycles before beat 0 is taken. desc_full[q] and desc_prp_empty are registered outputs, from which the IOP keeps credits as an NVMe host does. A descriptor for a full queue, or one that needs a list while the pool is empty, stops in the port register after beat 0 and holds the descriptor stream until space is freed.
 

@@ -29,8 +29,8 @@ Routed layout of run route-8 (commit f020c60): signal wires on M2 to M7 over the
 | DRC and LVS | clean | clean | sign-off, route-8 |
 | router violations, global route overflow | 0 | 0, 0 | route-8 |
 | Liberty models against the block | 5 ps | 1.2 ps on the worst arcs, 9.3 ps over every port (pcie_cc_tkeep[0]), at SS | make check-liberty-timing, route-8 |
-| completion beats per 1,000 cycles | 1000 | 1000 | bench, workload run |
-| SQEs per 1,000 cycles | 250 | 250 | bench, workload run |
+| completion beats per 1,000 cycles, no bank asked for more than one access a cycle | 1000 | 1000 | bench, workload run |
+| SQEs per 1,000 cycles, in the same window | 250 | 250 | bench, workload run |
 | completion beats per 1,000 cycles, half the tracker held | 1000 | 1000 | bench, hazard run |
 | read latency | 8 cycles | 7 cycles | bench, latency run |
 | coverage | 90% of lines and branches | 100% of lines, 99.5% of branches | sign-off, route-8 |
@@ -48,6 +48,8 @@ Open, each in signoff/pending:
 - Setup misses by 3.6 ps at SS on 1 endpoint, from u_read_responder.read_first[5] to grant_stage_slot[1]. The ECO's second round repaired every setup path to its 15 ps margin on the first round's extraction, and the reroute of its 1,264 nets moved this path by about 19 ps; why by that much was not traced.
 - 4 pins exceed their slew limit at SS (4 at FF, none at TT), the worst the D pins of two read responder bank write registers (0.330 ns against 0.32 ns), the rest within 4.5 ps of the limit. The second round found none of them on its extraction.
 - The clock tree misses 350 ps of insertion at SS (435.5 ps) and at TT (355.5 ps). Three routed trees have missed the target on extracted parasitics (route-1 560 ps, route-2 441.6 ps, route-3 to route-6 about 428 ps with route-3's tree, route-7 444.7 ps and route-8 435.5 ps with tree-5b). The farthest flops lie about 534 um from the clock pins at the southwest corner, and on route-7's extraction the trunk alone reaches the centre 184 to 202 ps after the edge. M6 and M7 are faster, but a tree confined to them overflowed global routing, because over the macros M6 is the only horizontal layer and the SRAM read buses need it.
+
+Open as a limit of the architecture, outside the sign-off items: reads and builder writes of one bank share its single macro port, so the two rates hold only while no bank is asked for more than one access a cycle. Every read of a PRP list of up to four entries is word 0 of its slot in PRP bank 0, where each list's first word is written. Reads gathered there, or in the SQ bank that the builder writes, lower one rate or both, and when the builder starts, a conflict in which every waiting read needs its bank costs one completion beat, until the waiting reads spread over other banks (Specification, Grant and bank arbitration).
 
 Closed by route-8: the clock skew (69.2 ps at SS, 58.1 ps at TT, 53.5 ps at FF), by the ECO stage's balance on its own extraction, which steps down the leaf and SRAM pin buffers above early sinks (runs/2026-12-26-clock-balance.rst); and hold (worst +7.1 ps), by repairing with a 12 ps margin, which covered what the reroutes moved. The margin's 3,347 hold buffers in the first round changed 7,716 nets, so that round routed the repaired placement again in full.
 
