@@ -3,7 +3,7 @@ Integration
 
 The engine is handed over as one hardened block, ``nqe``, placed and routed on the seven-metal ASAP7 stack (M8, M9, V7 and V8 removed). The die is 322.272 x 216.540 um, a core of 317.952 x 212.220 um inside a margin of 2.16 um, and the block's origin is its lower left corner. Its function, ports and registers are given in Interface, and its structure, floorplan and clocking in Specification.
 
-The figures in these notes are from run route-5 (RTL of commit 739a216, flow of commit 518a4ca) and the hand-off set built from its final database. Route-5 shares route-4's design, the whole sign-off run of release 1.0, up to the routed database, and differs from it in the ECO and final stages. Its database is not signed off, and its misses are listed under Known misses and estimates.
+The figures in these notes are from run route-9, ``make signoff`` of commit f73dceb (the RTL with the grant's match flags), and from the hand-off set that ``make handoff`` built from its final database. That database is not signed off, and its misses are listed under Known misses and estimates.
 
 Outline and pins
 ----------------
@@ -14,7 +14,7 @@ Outline and pins
    * - Edge
      - Ports
      - Layer
-     - Position (route-4 and route-5)
+     - Position
    * - north
      - pcie_cq\_, pcie_cc\_, pcie_rq\_
      - M5
@@ -99,7 +99,7 @@ Each interface enters and leaves through registers at its pins, with at most a f
 
 The handshake outputs pcie_cq_tready, pcie_cc_tvalid, pcie_rq_tvalid, desc_ready and cqe_valid also depend on a cfg_clk register, which drops them at the edge at which the register port has seen a core reset. The Liberty model therefore gives each of them a cfg_clk arc beside the core_clk one, and at SS these are the latest clock-to-output arcs of their interfaces.
 
-The Liberty model carries the block's side of each budget as arcs from the clock pins. The worst arcs of each interface in the route-5 models, at an external load of 10 fF:
+The Liberty model carries the block's side of each budget as arcs from the clock pins. The worst arcs of each interface in the models, at an external load of 10 fF:
 
 .. list-table::
    :header-rows: 1
@@ -110,35 +110,35 @@ The Liberty model carries the block's side of each budget as arcs from the clock
      - Setup, FF
      - Clock to output, FF
    * - pcie_cq\_
-     - 99.9 ps (tvalid)
-     - 771.8 ps (tready, cfg_clk)
-     - 17.2 ps
-     - 508.7 ps
+     - 36.1 ps (tvalid)
+     - 795.8 ps (tready, cfg_clk)
+     - 0.0 ps
+     - 557.0 ps
    * - pcie_cc\_
-     - 133.5 ps (tready)
-     - 802.8 ps (tvalid, cfg_clk)
-     - 25.7 ps
-     - 533.6 ps
+     - 115.3 ps (tready)
+     - 803.6 ps (tvalid, cfg_clk)
+     - 37.2 ps
+     - 540.4 ps
    * - pcie_rq\_
-     - 66.3 ps (tready)
-     - 798.0 ps (tvalid, cfg_clk)
-     - 28.9 ps
-     - 533.1 ps
+     - 62.2 ps (tready)
+     - 812.4 ps (tvalid, cfg_clk)
+     - 16.0 ps
+     - 553.1 ps
    * - desc\_
-     - -15.1 ps (data[17])
-     - 682.9 ps (ready, cfg_clk)
-     - -41.7 ps
-     - 444.9 ps
+     - -26.6 ps (data[16])
+     - 679.1 ps (ready, cfg_clk)
+     - -54.8 ps (valid)
+     - 448.7 ps
    * - cqe\_
-     - -47.0 ps (ready)
-     - 664.5 ps (valid, cfg_clk)
-     - -77.2 ps
-     - 438.7 ps
+     - -32.9 ps (ready)
+     - 681.6 ps (valid, cfg_clk)
+     - -78.2 ps
+     - 454.8 ps
    * - axil\_
-     - -184.3 ps (awvalid)
-     - 746.0 ps (wready)
-     - -160.5 ps
-     - 460.4 ps
+     - -176.4 ps (awvalid)
+     - 702.0 ps (wready)
+     - -159.0 ps
+     - 436.0 ps
 
 A setup arc is negative where the clock reaches the port register later than the data. The clock-to-output arcs include the insertion delay of the trees, which is over its target at SS (see Known misses and estimates). Every output buffer stands at its pin, so the wire from the output register runs ahead of the buffer and is part of the arc, and the chip's load sees only the buffer.
 
@@ -160,9 +160,24 @@ Clocks
 
 Both clocks enter on the south edge about 22 um from the southwest corner, beside the IOP's clock root. Each has its own tree from a trunk buffer beside its pin, and most of the core_clk sinks, the macros and the PCIe pins lie toward the northeast. The trees are balanced against each other inside the block.
 
-Paths between the two clocks inside the block are single-cycle paths without synchronizers, because a cfg_clk edge always coincides with a core_clk edge, and the Liberty model does not contain them. The chip must deliver both clocks to the block's pins from one root, with the rising edges of cfg_clk aligned with those of core_clk, and balance the two pins against each other. Any offset between the two pins adds to the skew inside the block.
+Paths between the two clocks inside the block are single-cycle paths without synchronizers, because a cfg_clk edge always coincides with a core_clk edge, and the Liberty model does not contain them. The chip must deliver both clocks to the block's pins from one root, with the rising edges of cfg_clk aligned with those of core_clk. These paths were closed with both pins at the same time, and an offset between the pins is taken only within the slack that they have left. cfg_clk comes from a divider outside the block, so its pin lags unless the chip compensates for the divider.
 
-Insertion delay from the clock pins to the registers, by make check-clock-tree on route-5 with extracted parasitics (latest arrival of each register, with the 5% late derate):
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - cfg_clk pin later than core_clk
+     - cfg_clk pin earlier than core_clk
+   * - SS
+     - at most 14.1 ps (setup into core_clk registers)
+     - at most 87.9 ps (hold into core_clk registers)
+   * - FF
+     - at most 12.3 ps (hold into cfg_clk registers)
+     - at most 28.2 ps (hold into core_clk registers)
+
+The chip must therefore keep cfg_clk's pin within 12.3 ps after and 28.2 ps before core_clk's pin at every corner. The figures are the worst setup and hold slack of the register-to-register paths between the two clocks on the final database with its SPEF, under the block's func constraints with their uncertainty and OCV, in one session a corner. The tightest paths run between the register block's core_clk registers and its AXI4-Lite registers (u_regs.u_axil.request_write to the doorbell address registers for setup at SS, u_regs.response_rdata to axil_rdata for hold at FF).
+
+Insertion delay from the clock pins to the registers, by make check-clock-tree with the final SPEF (latest arrival of each register, with the 5% late derate):
 
 .. list-table::
    :header-rows: 1
@@ -173,22 +188,22 @@ Insertion delay from the clock pins to the registers, by make check-clock-tree o
      - cfg_clk
      - cfg_clk skew
    * - SS
-     - 314 to 430 ps
-     - 115 ps
-     - 407 to 418 ps
-     - 10 ps
+     - 366.2 to 435.5 ps
+     - 69.2 ps
+     - 398.0 to 421.8 ps
+     - 23.8 ps
    * - TT
-     - 254 to 349 ps
-     - 95 ps
-     - 322 to 334 ps
-     - 12 ps
+     - 297.4 to 355.5 ps
+     - 58.1 ps
+     - 317.0 to 334.3 ps
+     - 17.3 ps
    * - FF
-     - 222 to 307 ps
-     - 85 ps
-     - 276 to 290 ps
-     - 13 ps
+     - 260.8 to 314.2 ps
+     - 53.5 ps
+     - 274.0 to 287.4 ps
+     - 13.4 ps
 
-The limits are 350 ps of insertion and 80 ps of skew, so route-5 misses insertion at SS and skew at every corner. The port budgets count from the mean clock arrival at the registers, and the hand-off SDC names the register that stands for it. In route-5 that register sees core_clk 386.4 ps after the pin at SS and 236.3 ps at FF, and cfg_clk 410.3 ps and 246.1 ps. The Liberty model gives the same trees as the clock pins' min_clock_tree_path and max_clock_tree_path, and the chip's tree must allow for them.
+The limits are 350 ps of insertion and 80 ps of skew, so the block misses insertion at SS for both clocks and at TT for core_clk, and meets the skew at every corner. The port budgets count from the mean clock arrival at the registers, and the hand-off SDC names the register that stands for it. That register sees core_clk 402.6 ps after the pin at SS and 249.0 ps at FF, and cfg_clk 408.9 ps and 246.3 ps. The Liberty model gives the same trees as the clock pins' min_clock_tree_path and max_clock_tree_path, and the chip's tree must allow for them.
 
 Resets
 ------
@@ -216,7 +231,7 @@ Every ready output of an interface is low from the edge at which a reset of its 
 Scan
 ----
 
-The block is fully scanned through 16 chains from scan_in[i] to scan_out[i] on the west edge, 23,470 flops in all. In route-4 and route-5 fourteen chains hold 1,467 flops and two hold 1,466. The clock stage orders each chain by clock leaf, from the latest-clocked regions to the earliest, so that shift paths need few hold buffers. Every scan flop (SDFHx1_ASAP7_75t) shifts through its inverting output, so a chain with an odd number of flops inverts the shifted pattern.
+The block is fully scanned through 16 chains from scan_in[i] to scan_out[i] on the west edge, 23,659 flops in all. Eleven chains hold 1,479 flops and five hold 1,478. The clock stage orders each chain by clock leaf, from the latest-clocked regions to the earliest, so that shift paths need few hold buffers. Every scan flop (SDFHx1_ASAP7_75t) shifts through its inverting output, so a chain with an odd number of flops inverts the shifted pattern.
 
 .. list-table::
    :header-rows: 1
@@ -232,7 +247,7 @@ The block is fully scanned through 16 chains from scan_in[i] to scan_out[i] on t
    * - scan_in[15:0], scan_out[15:0]
      - 3.0 ns of external delay in and out against the 10 ns period
 
-Chain 5 starts with the 114 scanned cfg_clk flops and continues into core_clk flops behind a lockup latch (scan_lockup, DLLx1_ASAP7_75t_R), which is transparent while cfg_clk is low and holds the last cfg_clk bit for half a shift cycle. No chain ends on a reset synchronizer flop. The order of the flops in each chain is in scan_chains.txt of the hand-off set.
+Chain 9 starts with the 115 scanned cfg_clk flops and continues into core_clk flops behind a lockup latch (scan_lockup, DLLx1_ASAP7_75t_R), which is transparent while cfg_clk is low and holds the last cfg_clk bit for half a shift cycle. No chain ends on a reset synchronizer flop. The order of the flops in each chain is in scan_chains.txt of the hand-off set.
 
 Power grid
 ----------
@@ -241,7 +256,7 @@ The standard cell rails are on M1 and M2, with straps on M5 (vertical, 5.4 um pi
 
 Supply enters from bumps directly above the block. The block expects 16 um pads on a 50 um pitch for each rail, with the VSS array offset from the VDD array by 25 um in both directions and both centred on the die. Over this die that gives 35 VDD and 24 VSS bumps, and a strap of each rail runs under the centre of each bump column of that rail. The IR analysis takes its feed points on the M7 straps under each pad, every 4 um along the pad (299 points on VDD and 240 on VSS).
 
-Route-5's static drop is 2.53% on VDD and 2.03% on VSS, worst at the clock tree's centre buffers near (190, 120) um (sign-off, with these feed points, 4 mW for each 256x256 macro and 2.5 mW for each 256x128 macro, and the logic's activity from the workload run). The limit of 3% on each rail is shared between the chip and the block, because their drops add. Until the chip gives the block a share, the block holds the whole 3%. The chip team sets the share as 3% less the drop that its own analysis finds between its supply and the block's M7 feed points, and the block then tightens its IR limit to that share and is signed off again.
+The static drop is 2.28% on VDD and 1.39% on VSS, worst at the clock tree's centre buffers near (189, 130) um (sign-off, with these feed points, 4 mW for each 256x256 macro and 2.5 mW for each 256x128 macro, and the logic's activity from the workload run). The limit of 3% on each rail is shared between the chip and the block, because their drops add. Until the chip gives the block a share, the block holds the whole 3%. The chip team sets the share as 3% less the drop that its own analysis finds between its supply and the block's M7 feed points, and the block then tightens its IR limit to that share and is signed off again.
 
 Routing layers
 --------------
@@ -285,23 +300,23 @@ Hand-off files
 
 The manifest is checked with ``awk '{print $1 "  " $3}' manifest.txt | sha256sum -c``.
 
-The SDC files stand alone. They source no script, and each port delay is a number counted from the clock pin. The block's own constraints count the port delays from the clock's mean arrival at its registers, through a reference register, so each number is the external delay plus that register's clock arrival. The max delays take the arrival at SS and the min delays the one at FF, because setup is judged at SS and hold at FF. A comment in each file gives the reference register and both arrivals. At TT and for hold at SS the same numbers are pessimistic for inputs and optimistic for outputs by the difference between the corners' arrivals. On route-1, nqe_func.sdc gives the worst port slacks of every interface within 0.1 ps of the block's own constraints, for setup at SS and for hold at FF.
+The SDC files stand alone. They source no script, and each port delay is a number counted from the clock pin. The block's own constraints count the port delays from the clock's mean arrival at its registers, through a reference register, so each number is the external delay plus that register's clock arrival. The max delays take the arrival at SS and the min delays the one at FF, because setup is judged at SS and hold at FF. A comment in each file gives the reference register and both arrivals. At TT and for hold at SS the same numbers are pessimistic for inputs and optimistic for outputs by the difference between the corners' arrivals. nqe_func.sdc gives the worst port slack of every interface, in and out, within 0.8 ps of the block's own constraints for setup at SS and within 0.3 ps for hold at FF.
 
 Timing models
 ~~~~~~~~~~~~~
 
 The models are written by write_timing_model from the final database with its SPEF, under the func constraints (scan_en and test_mode held at 0). The SDC's board drivers are left out when the models are written, because OpenSTA takes a driving cell over an input transition and would count the clock port's driver into every arc. write_timing_model sets the SDC's port delays, loads and derates aside, so the models carry neither OCV nor clock uncertainty, and the chip applies its own. Setup and hold arcs are single values. Clock-to-output arcs are tables over the load, and each output pin's capacitance is the block's side of its port net, which a reader adds to the chip's load.
 
-The chip must time the models with propagated clocks. With an ideal clock, OpenSTA takes the clock pin's max_clock_tree_path out of the clock-to-output arcs (in route-1, 350 ps in place of 729 ps for desc_ready at SS).
+The chip must time the models with propagated clocks. With an ideal clock, OpenSTA takes the clock pin's max_clock_tree_path out of the clock-to-output arcs, which are then early by the insertion delay.
 
 ``make check-liberty-timing`` holds the SS and FF models to the database. In one session a corner, it reads the final database, its SPEF and nqe_func.sdc, without drivers, uncertainty or derates and with 10 fF on every output, and gives each port a delay of 0 from one clock at a time. A port's setup figure is then the period less the slack that report_checks finds from the port, and its clock-to-output figure the data arrival at the port. The model's figure is its setup value, or its table at 10 fF plus the pin's capacitance. For every interface the script prints the worst setup and clock-to-output arc by the model and by report_checks, each with the other's figure for the same port and clock. It fails if one of these differs by more than 5 ps, or if a port has a path without an arc or an arc without a path. ``make check-liberty-timing-case`` raises the worst descriptor setup arc in a copy of the SS model by 25 ps, and the check must fail on that arc.
 
-On route-5 the check passes at both corners. The setup arcs agree to 0.1 ps and the worst clock-to-output arcs to 2.0 ps at SS and 1.7 ps at FF, and over every port the model and the block agree within 4.0 ps at SS and 2.5 ps at FF. On route-4, whose output buffers stood up to 132 um from their pins, the model was up to 63.4 ps early over every port at SS, because it lumps the port net into the pin's capacitance and so leaves out the resistance through which the chip's load is charged. The ECO stage now moves every output buffer to its pin.
+The check passes at both corners. The worst setup arcs agree within 0.1 ps and the worst clock-to-output arcs within 1.2 ps at SS and 1.1 ps at FF. Over every port the model and the block agree within 9.3 ps at SS and 5.1 ps at FF, worst on the clock-to-output arc of pcie_cc_tkeep[0], which is more than the 5 ps that the check holds the worst arcs to. The model lumps the port net into the pin's capacitance and so leaves out the resistance through which the chip's load is charged, which is why the ECO stage moves every output buffer to its pin.
 
 Checks of the set
 ~~~~~~~~~~~~~~~~~
 
-``make check-handoff`` runs, each to its own log, the stack layer check on nqe.gds, the stack regeneration check (the derived stack against a fresh derivation from the installed kit, and the kit's files against their installation), the abstract check of nqe.lef against nqe.gds, the Liberty check above, and the check of the folder against its manifest. On route-5's set all five checks pass.
+``make check-handoff`` runs, each to its own log, the stack layer check on nqe.gds, the stack regeneration check (the derived stack against a fresh derivation from the installed kit, and the kit's files against their installation), the abstract check of nqe.lef against nqe.gds, the Liberty check above, and the check of the folder against its manifest. On the set handed over all five checks pass.
 
 Duties of the PCIe controller
 -----------------------------
@@ -323,36 +338,27 @@ Duties of the I/O processor
 Known misses and estimates
 --------------------------
 
-Route-5 is not signed off. Its misses, each with its figure in the sign-off configuration's pending list:
+The database is not signed off. Its misses, each with its figure in the sign-off configuration's pending list:
 
 .. list-table::
    :header-rows: 1
 
    * - Miss
-     - Route-5 figure
+     - Figure
      - Limit
-   * - setup at SS
-     - -42.8 ps in the tracker's age update
+   * - setup at SS, func mode
+     - -3.6 ps on 1 endpoint, u_read_responder.read_first[5] to grant_stage_slot[1]
      - 0 ps
-   * - port registers from the mean clock arrival
-     - 65.1 ps at SS, 2 of 1,519
-     - 50 ps
-   * - clock insertion, core_clk and cfg_clk at SS
-     - 429.5 ps and 417.5 ps
+   * - slew at SS and FF
+     - 4 pins at SS up to 0.330 ns (the D pins of two read responder bank write registers and two tracker clock gate scan enables), 4 pins at FF up to 0.324 ns (tracker clock gate scan enables), in func and shift mode alike
+     - 0.32 ns, Liberty's limit
+   * - clock insertion at SS and TT
+     - core_clk 435.5 ps at SS and 355.5 ps at TT, cfg_clk 421.8 ps at SS
      - 350 ps
-   * - clock skew, core_clk
-     - 115.1 ps at SS, 94.7 ps at TT, 84.8 ps at FF
-     - 80 ps
-   * - clock-pin slew at TT
-     - 63.3 ps on 6 pins
-     - 60 ps
-   * - slew at SS
-     - 18 pins, up to 0.360 ns (16 scan enable pins of tracker gate clones)
-     - Liberty's limits
 
 These estimates apply to every view:
 
 - The SRAM macros have typical views only, timed with a 10% derate at SS and FF. Every figure that rests on them (the read path from the macros, the hold of their inputs, and through these the Liberty arcs of no port, since no port path passes a macro) is an estimate.
 - The IR analysis draws 4 mW for each 256x256 macro and 2.5 mW for each 256x128 macro at full access rate, not a simulated macro current, and the logic's power and drop rest on the activity of the block's own workload run. Other traffic at the chip level will give other figures.
-- The Liberty models contain the port arcs only, in func mode. They leave out the paths between cfg_clk and core_clk registers inside the block, which is why the chip must align and balance the two clock pins, and shift mode, which the chip times from nqe_shift.sdc with the netlist and SPEF.
+- The Liberty models contain the port arcs only, in func mode. They leave out the paths between cfg_clk and core_clk registers inside the block, which is why the chip must hold the offset between the two clock pins within the figures under Clocks, and shift mode, which the chip times from nqe_shift.sdc with the netlist and SPEF.
 - The three SPEF files are one extraction with the kit's single set of rules, so the corners differ only in the cells' Liberty.

@@ -286,3 +286,13 @@ Every run that decided something is listed here, failed ones too. Figures are fr
      - 0 (router and deck)
      - 35,252 um2, 52% with macros
      - `eighth routed design <2026-12-26-route-8.rst>`_
+   * - route-9
+     - f73dceb
+     - ``make signoff`` from a fresh clone with an empty build folder, in one go, of route-8's design with the pending list narrowed to the items that fail; repeated route-8 exactly; SIGNOFF OPEN; hand-off set rebuilt, all five checks pass
+     - \-3.6
+     - \-3.6
+     - \+7.1 (FF)
+     - 0
+     - 0 (router and deck)
+     - 35,252 um2, 52% with macros
+     - `ninth routed design <2026-12-27-route-9.rst>`_
