@@ -38,7 +38,7 @@ Routed layout of run route-9 (commit f73dceb), which repeated route-8's layout e
 | size | about 50,000 cells, an estimate | 73,807 standard cells and 8 macros at TRACKER_DEPTH 14, the depth floor, at about 3,300 cells an entry (plan, Size), 1,462 of them for the grant's match flags | synthesis |
 | outline | 1.5:1 at 46% | 317.952 x 212.220 um core, frozen at RTL freeze, 46.2% at start, 52% routed | sign-off, route-9 |
 
-The sign-off and bench figures are from route-9's sign-off run (runs/signoff.csv), and the clock tree figures from the own clock tree check in the same make signoff run, on the final database with its own extraction. The Liberty figures are from route-9's hand-off set. The own checks of that run passed for the Vt mix, utilization, stack layers and regeneration, abstract, scan shift and four-state reset, and failed for the clock tree's insertion delay as listed. Every bad-input case of the own checks was seen to fail as it must. make signoff therefore exits 2. CI (`bash .ci/run`) passed on commit f5bbc20 in a fresh clone. runs/index.rst lists every run.
+The sign-off and bench figures are from route-9's sign-off run (runs/signoff.csv), and the clock tree figures from the own clock tree check in the same make signoff run, on the final database with its own extraction. The Liberty figures are from route-9's hand-off set. The own checks of that run passed for the Vt mix, utilization, stack layers and regeneration, abstract, scan shift and four-state reset, and failed for the clock tree's insertion delay as listed. Every bad-input case of the own checks was seen to fail as it must. make signoff therefore exits 2. CI (`bash .ci/run`) passed on commit eb0d95e in a fresh clone (7 passed, 0 failed, 8 min 37 s on 8 CPUs). runs/index.rst lists every run.
 
 ## What is closed and what is open
 
